@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row is a fault shown with a failing
-case. Rows 1 to 10
-come from the review of the first plan and rows 11 to 15 from its second
-review. Every row is fixed in the Plan and the Interface document.
+case. Rows 1 to 10 come from the review of the first plan, rows 11 to 15
+from its second review, and rows 16 to 21 from the review of the changes made
+at RTL freeze (clock gates split after placement, scan enable by mode, fetch
+response capture). Every row is fixed in the Plan and the Interface document,
+or in the file named.
 
 Testbench runs are named by their plusargs. The Murphi models are run by
 ``make model``.
@@ -142,3 +144,49 @@ Testbench runs are named by their plusargs. The Murphi models are run by
        status is the highest code.
      - test=errors, test=random seed=1, test=random seed=2,
        model/mrt_merge.m
+   * - 16
+     - A clock gate left whole keeps the ICGx1 cell. With the tree ending at
+       the gates, one with 10 registers spread over 39 by 34 um drives them
+       directly at a 164 ps clock slew (typical corner), against 60 ps.
+     - moderate
+     - Every gate takes ICGx4 and is placed among its registers, and a group
+       is also halved while it spreads over more than 20 um.
+     - sign-off clocks (clock-pin slew), run 11
+   * - 17
+     - With scan_en held at 0 in func and at 1 in shift, no mode times
+       scan_en itself, so its change between shift and capture is checked
+       at none of the 8,900 scan flops and the clock gates.
+     - moderate
+     - Shift times scan_en as an input with the shift budget and holds only
+       test_mode.
+     - sign-off timing in shift, run 11; CI constraint check in shift
+   * - 18
+     - The plan said that shift times the scan paths with scan_en held at 1.
+       A clock gate whose test enable is held at 1 passes no clock edge in
+       the timer, so the registers behind the gates were timed in no mode
+       with that setting.
+     - minor
+     - The text follows row 17. The scan-in checks of every flop are also
+       timed in func, since they do not depend on scan_en.
+     - Plan, Flow set-up
+   * - 19
+     - The plan gave 287 registers as the largest clock gate. The largest
+       synthesized gate has 355.
+     - minor
+     - Text corrected.
+     - Plan, Clock tree
+   * - 20
+     - The outline text gave a core width that is not a whole number of
+       sites and 66 um of rows under the north band, and the outline was not
+       yet taken from the frozen netlist.
+     - minor
+     - The outline is derived from the frozen netlist (4,441 sites by 554
+       rows) and the text corrected.
+     - Plan, Floorplan; run 11
+   * - 21
+     - A comment on the fetch response registers said they hold through two
+       write cycles. The line is written in one cycle, and the other is the
+       identifier lookup.
+     - minor
+     - Comment corrected.
+     - rtl/mrt_miss.sv

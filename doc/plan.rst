@@ -67,7 +67,7 @@ corner.
      - 0
      - normal operation
    * - shift
-     - 1
+     - free, timed as an input
      - 1
      - scan shift, both clocks at 100 MHz
 
@@ -289,7 +289,12 @@ hold up to 2^27 pages (2^39 bytes with 4 KiB pages). A larger page index
 would alias to a low line of the same region, which is why the Interface
 document rejects a request whose last page index reaches 2^27. Lookup, fill
 and the miss match use the same set function. Valid and LRU bits are flops,
-so a reset or a flash invalidate clears a whole cache in one cycle.
+so a reset or a flash invalidate clears a whole cache in one cycle. A fill
+takes an invalid way of its set, else the least recently used one. In L2 the
+way is chosen one cycle before the fill, while the miss unit looks up the
+filling entry, because the choice reads 256 sets and the fill then decodes
+the set again into the valid and LRU flops. A hit in that cycle can still
+update the LRU bit, which the fill does not see.
 
 The merge macros have two ports and are read and written on the same edge. A
 read of the word being written returns the old value of every bit, and the
@@ -475,9 +480,29 @@ macro area follows from the LEF sizes.
 
 At a starting utilization of 54% (cells and macros over the core area) the
 core is (6,400 + 12,980) / 0.54, about 35,900 um2. As a 1.6:1 rectangle with
-the long side east-west, that is about 240 by 150 um. The outline is fixed
-from the synthesized netlist at RTL freeze, by the same calculation with the
-measured cell area, and does not change after that.
+the long side east-west, that is about 240 by 150 um.
+
+The outline was fixed at RTL freeze from the synthesized netlist of the
+frozen RTL, with 6,319 um2 of cells and 12,979 um2 of macros. At 54% these
+need a core of 35,737 um2. The die is that core with a margin of 1.08 um on
+every side, in the ratio 1.6:1. The core width is then rounded up to a
+whole number of sites (4,441) and the height to a pair of rows (554 rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width x height
+     - Area
+   * - die
+     - 241.974 x 151.740 um
+     - 36,717 um2
+   * - core
+     - 239.814 x 149.580 um
+     - 35,871 um2
+
+The fixed core is 53.8% full of cells and macros at synthesis. The outline
+does not change with later netlists.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +533,7 @@ measured cell area, and does not change after that.
      - seg_*, pcpl_*, cpl_*
 
 The 84 um macros of the north band take 56% of the core height, which
-leaves 66 um of rows below them. Every macro has its signal pins on one
+leaves 65.6 um of rows below them. Every macro has its signal pins on one
 vertical edge on M4, the west edge in R0 and the east edge in MY. Macros are
 placed only in R0 or MY, so that their pins face the logic that uses them,
 and a facing pair is an MY macro west of its channel and an R0 macro east
@@ -522,7 +547,18 @@ Clock tree
 
 core_clk enters at the middle of the south edge, below the centroid of its
 sinks. The tree builder builds the whole tree from the port. A trunk given by
-hand would leave the gated branches unbalanced. Clock wires are estimated
+hand would leave the gated branches unbalanced.
+
+Synthesis gives each register enable of eight or more registers one clock
+gate, which can serve up to 355 registers (a table). Smaller enables stay
+multiplexers. After global placement every gate is split into copies of at
+most 24 registers spread over at most 20 um, each placed among its group of
+registers, which is formed by halving the group across its wider side. The
+tree builder is given only the clock port nets, so it ends its tree at the
+clock gates and the free registers, and every gate (ICGx4) drives its
+registers directly. With one gate for each enable, the tree builder hung up
+to three levels of buffers below a gate, and the gate's clock pin ran about
+190 ps ahead of its registers, which every enable path into the gate lost. Clock wires are estimated
 with the resistance and capacitance of M5, because the platform's default
 estimate overstates them, and the tree is built of BUFx12 in LVT. The clock
 pins of the 14 macros are disconnected while the tree is built and are then
@@ -574,6 +610,12 @@ Before extraction, wires are timed with per-layer resistance and capacitance
 for M1 to M7 taken from the extraction rules. They are correlated against
 extraction on this block, and the median global-route path delay of the 200
 worst setup paths must lie within 5% of the extracted delay.
+
+Sign-off holds scan_en at 0 in func. In shift it times scan_en as an input
+with the shift budget, together with the scan paths and the clock gates'
+test enables. The flow reads the functional constraints with scan_en left
+free and its setup not timed, so that hold repair also covers the paths from
+scan_en.
 
 Each stage carries a setup margin equal to the drift measured from that
 stage to the extracted, routed result. Until the first full run measures
@@ -664,16 +706,16 @@ after the first synthesis from the cell count by unit.
      - Cells
      - Flops
    * - u_miss (16 entries)
-     - 14,738
+     - 15,163
      - 3,311
    * - u_l2
-     - 7,737
-     - 1,039
+     - 8,430
+     - 1,048
    * - u_merge
      - 6,584
      - 923
    * - u_csr
-     - 5,970
+     - 6,109
      - 1,086
    * - u_desc
      - 5,660
@@ -682,7 +724,7 @@ after the first synthesis from the cell count by unit.
      - 4,072
      - 662
    * - u_split
-     - 2,548
+     - 2,556
      - 434
    * - u_req_in
      - 1,024
@@ -691,17 +733,16 @@ after the first synthesis from the cell count by unit.
      - 584
      - 173
    * - whole block
-     - 48,927
-     - 8,854
+     - 50,192
+     - 8,863
 
-The counts are from the synthesis of placement run 4 (see the run records),
-with scan flops and clock gates not yet inserted. Synthesis of mrt_miss alone
-gave 8,964 cells at 8 entries and 26,060 at 24, about 1,070 cells an entry,
-so 17 entries would come nearest to the estimate of 50,000 cells (about
-50,000 against 48,927 at 16). The value stays at 16 until the RTL freeze,
-where it is set together with the other changes that the first full pass
-calls for, so that the placed and routed results of that pass stay with the
-RTL they were made from.
+The counts are from the synthesis of the frozen RTL (run 11 in the run
+records), with scan flops not yet inserted and enables of eight or more
+registers gated. Before the freeze, synthesis of mrt_miss alone gave 8,964
+cells at 8 entries and 26,060 at 24, about 1,070 cells an entry.
+MISS_ENTRIES stays at the planned 16 at the RTL freeze. The block's 50,192
+cells meet the estimate of about 50,000, and a 17th entry would add logic
+that the function does not need.
 
 Verification
 ------------
@@ -782,11 +823,14 @@ by cycle with a queue of two. Their sizes, what they leave out and what they
 found are given in the Protocol models document.
 
 One control mutant survives the bench: the enable that moves a miss entry
-from LOOKUP to LEVEL2 in mrt_miss held off. The two states are told apart
-only by the lookup start and pick logic, which never looks at an entry while
-its own L2 lookup is in progress, and the entry leaves both states on the
-same edges, so no port can see the change. The tool's proof did not finish
-within its time limit, so this rests on reading the RTL.
+from LOOKUP to LEVEL2 in mrt_miss held off. Sign-off reports it at the reset
+branch of the entry state register (reset_pipe[1] stuck at 0), and the
+mutated netlist shows it as the LEVEL2 assignment of entry 2 held off. The
+two states are told apart only by the lookup start and pick logic, which
+never looks at an entry while its own L2 lookup is in progress, and the entry
+leaves both states on the same edges, so no port can see the change. The
+tool's proof did not finish within its time limit, so this rests on reading
+the RTL and the mutated netlist.
 
 Sign-off runs the bench on the RTL and the netlists, measures coverage and
 mutants, and checks equivalence and the clock-domain crossings. Mutants are

@@ -2,7 +2,7 @@ export PLATFORM = asap7
 export DESIGN_NAME = mrt
 export DESIGN_NICKNAME = mrt
 export VERILOG_FILES = $(MRT_RTL)
-export SDC_FILE = flow/sdc/func.sdc
+export SDC_FILE = flow/sdc/flow.sdc
 
 # libraries and corners
 # LVT comes first, so flops, clock buffers and ties are LVT. RVT and SLVT are there for repair.
@@ -24,16 +24,23 @@ export SYNTH_ARGS = -noabc
 export SYNTH_WRAPPERS = mrt_sram_* mrt_sync* mrt_reset_sync* mrt_clock_gate*
 export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_L ENA:CLK:GCLK
 export SYNTH_CLOCK_GATE_TEST = SE
-export SYNTH_CLOCK_GATE_MIN = 4
+# Enables of fewer than eight registers (the state of each miss entry among them) stay multiplexers. They
+# are decoded late from the fetch port and the entry tables, and a gate's clock pin runs ahead of its
+# registers, which left 63 ps of setup failing at the tree in run 10.
+export SYNTH_CLOCK_GATE_MIN = 8
 export ADDER_MAP_FILE =
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 818
 
 # floorplan
+# The outline was fixed at RTL freeze from the synthesized netlist, 6,319 um2 of cells and 12,979 um2 of
+# macros, by outline.tcl with the three settings below. It gives a core of 239.814 x 149.58 um at 53.8%.
 export OUTLINE_UTILIZATION = 54
 export OUTLINE_ASPECT = 1.6
 export OUTLINE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = flow/scripts/outline.tcl
+export DIE_AREA = 0 0 241.974 151.740
+export CORE_AREA = 1.080 1.080 240.894 150.660
 export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
 # The pins are placed with the floorplan. The flow's own pin placer runs only where FOOTPRINT_TCL is unset,
 # which it would be in later stages without KEEP_VARS.
@@ -54,7 +61,10 @@ export TIE_SEPARATION = 5
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/global_place.tcl
+export CLOCK_GATE_FANOUT = 24
+export CLOCK_GATE_SPAN = 20
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
 export SCAN_CHAINS = 16

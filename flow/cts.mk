@@ -1,11 +1,19 @@
 include flow/config.mk
 
 # clock tree
-# The tree is built from the port of each clock, of BUFx12 alone. The macro clock pins are off their nets while
-# it is built, and each is then fed by a buffer of its own from the register tree. Timing is repaired after
-# that in the POST hook, once the constraints have been read again against the built tree.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
+# The tree is built from the port of each clock, of BUFx12 alone. Only the port nets are named, so the
+# clock gates, split after global placement into groups of at most 24 registers within 20 um, drive their
+# registers directly and get no tree of their own. The macro clock pins are off their nets while it is built, and each is then fed by a
+# buffer of its own from the register tree. Timing is repaired after that in the POST hook, once the
+# constraints have been read again against the built tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets {core_clk reg_clk}
 export PRE_CTS_TCL = flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = flow/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export MRT_SDC = flow/sdc/func.sdc
+export MRT_SDC = flow/sdc/flow.sdc
+
+# Registers clocked more than 70 ps before the latest one get a BUFx4 in front of them, which leaves 10 ps of
+# the 80 ps skew budget to routing.
+export CLOCK_BALANCE_PS = 70
+export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
+

@@ -2,10 +2,10 @@ include flow/cts.mk
 
 # routing
 # Rounds of the global router are capped at five. Thirty rounds did not clear the overflow over the L2 way
-# macros, and each ended by dropping one clock net's spacing rule. Repair after global routing is off, since
-# its incremental routes stopped on that overflow (GRT-0232).
+# macros, and each ended by dropping one clock net's spacing rule. Setup and hold are repaired again on the
+# global-route wires, where run 10 read 32 ps of hold missing at the fast corner.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/route_global.tcl
 export PRE_DETAIL_ROUTE_TCL = flow/scripts/route_fill.tcl
 

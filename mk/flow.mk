@@ -28,14 +28,16 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 
 # A change of what synthesis to placement read starts the build again. One of the clock tree's files starts
 # it again from the clock tree, and one of routing's from routing.
-PLACE_SCRIPTS = synth scan_swap outline floorplan macros pins keep_macros pdn scan_stitch place_repair supplies
+PLACE_SCRIPTS = synth scan_swap outline floorplan macros pins keep_macros pdn global_place scan_stitch clock_gates \
+  place_repair supplies
 FLOW_STAMP = $(FLOW_WORK)/flow.stamp
 $(FLOW_STAMP): flow/config.mk $(foreach name,$(PLACE_SCRIPTS),flow/scripts/$(name).tcl) $(wildcard flow/sdc/*.sdc) $(FLOW_TECHNOLOGY)
 	$(ORFS) clean_all
 	touch $@
 
 CTS_STAMP = $(FLOW_WORK)/cts.stamp
-$(CTS_STAMP): $(FLOW_STAMP) flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl
+$(CTS_STAMP): $(FLOW_STAMP) flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl \
+  flow/scripts/clock_balance.tcl
 	$(ORFS) clean_cts clean_route clean_finish
 	touch $@
 
@@ -70,9 +72,9 @@ finish: route
 
 # judged on the placed database: constraints, macros and supplies, then the floorplan and scan targets
 flow-checks: place
-	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=flow/sdc/func.sdc CHECK_ENDPOINTS=1 \
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=flow/sdc/func.sdc \
 	  $(ORFS) run RUN_SCRIPT=flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_func
-	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=flow/sdc/shift.sdc CHECK_ENDPOINTS=0 \
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb CHECK_SDC=flow/sdc/shift.sdc \
 	  $(ORFS) run RUN_SCRIPT=flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_shift
 
 # each planted fault must fail the floorplan check on the item named after it
@@ -94,7 +96,7 @@ floorplan-check: place
 
 # setup by path class at the slow corner, and a picture of the placed design
 place-report: place
-	$(ORFS) run RUN_SCRIPT=flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=report_place
+	REPORT_STAGE=3_place $(ORFS) run RUN_SCRIPT=flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_place
 	PICTURE_STAGE=3_place $(ORFS) run RUN_SCRIPT=flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture
 	$(PYTHON_EXE) flow/scripts/picture.py $(FLOW_REPORTS)/3_place_boxes.txt $(FLOW_REPORTS)/3_place.png
 
@@ -140,12 +142,18 @@ route-picture: finish
 	PICTURE_STAGE=6_final $(ORFS) run RUN_SCRIPT=flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_final
 	$(PYTHON_EXE) flow/scripts/picture.py $(FLOW_REPORTS)/6_final_boxes.txt $(FLOW_REPORTS)/6_final.png
 
-# the routed design through every check of both modes, then the own checks
+# the routed design through every check of both modes, then the own checks and the hand-off views
 signoff: finish
 	status=0; \
 	taskset -c $(FLOW_CPUS) signoff run $(FLOW_SIGNOFF) -j 8 || status=1; \
-	$(MAKE) --no-print-directory clock-check cell-check scan-shift xcheck route-picture || status=1; \
+	$(MAKE) --no-print-directory -k clock-check cell-check scan-shift xcheck measure route-picture || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+# the same path classes on a later stage's database, such as report-4_cts or report-5_1_grt
+report-%: $(FLOW_TECHNOLOGY)
+	test -f $(FLOW_RESULTS)/$*.odb
+	REPORT_STAGE=$* $(ORFS) run RUN_SCRIPT=flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_$*
 
 # any step of the flow by its own target, such as flow-do-2_2_floorplan_macro
 flow-%: $(FLOW_TECHNOLOGY)

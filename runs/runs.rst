@@ -109,3 +109,13 @@ the measurement.
      - 22,836 after the first pass
      - 6,195 synthesized, +3.5% hold buffers from run 7
      - :doc:`clock_tree_route`
+   * - 10
+     - before the RTL freeze
+     - global route, stopped for the changes of run 11
+     - -79.5 (global route), -63.0 (clock tree)
+     - -11,300 (global route), -677 (clock tree)
+     - -32.3 (global route), +9.9 (clock tree)
+     - 0 (global route)
+     - \-
+     - 6,202 synthesized, 7,269 hold buffers
+     - :doc:`clock_gates_run10`

@@ -4,15 +4,7 @@ read_db $::env(CLOCK_DB)
 set insertion_limit $::env(CLOCK_INSERTION_PS)
 set skew_limit $::env(CLOCK_SKEW_PS)
 
-# routed wires extracted once, for both corners
-set spef [exec mktemp --suffix .spef]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-file delete $spef
+source scripts/extracted.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)

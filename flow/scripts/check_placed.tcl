@@ -26,20 +26,17 @@ set unmatched {}
 read_sdc $::env(CHECK_SDC)
 result sdc [expr {![llength $unmatched]}] "$::env(CHECK_SDC): [llength $unmatched] queries match nothing [lrange $unmatched 0 4]"
 
-# An ICG whose test enable is held high passes no edge in OpenSTA, so the gated flops of the shift mode
-# look unconstrained here. The functional mode has every endpoint constrained.
-if {$::env(CHECK_ENDPOINTS)} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-  set report [exec mktemp]
-  tee -quiet -file $report {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks}
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  file delete $report
-  set problems [regexp -all -line {^Warning: .*} $text]
-  result constrained [expr {$problems == 0}] "check_setup: $problems warnings [string range $text 0 300]"
-}
+# every endpoint constrained, in both modes
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set report [exec mktemp]
+tee -quiet -file $report {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks}
+set channel [open $report]
+set text [read $channel]
+close $channel
+file delete $report
+set problems [regexp -all -line {^Warning: .*} $text]
+result constrained [expr {$problems == 0}] "check_setup: $problems warnings [string range $text 0 300]"
 
 # macros: placed, fixed, R0 or MY, inside the core, on the manufacturing grid, apart
 set core [$block getCoreArea]

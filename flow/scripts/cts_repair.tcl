@@ -109,8 +109,9 @@ foreach pair $macro_clock_pins {
   incr count
 }
 
-# the new buffers legalized
+# the new buffers legalized, and the early registers held back
 detailed_placement
+source flow/scripts/clock_balance.tcl
 estimate_parasitics -placement
 
 # Setup repair covers the worst tenth of the failing endpoints. The tree leaves about 9,600 of them, most

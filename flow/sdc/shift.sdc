@@ -12,9 +12,9 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 8 [all_outputs]
 
-# Shift holds the scan enable and test mode high. Every flop then takes its scan input, every clock gate
-# is open, and the reset synchronizers' outputs are held inactive.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds test mode high, which keeps the reset synchronizers' outputs inactive. scan_en is left free
+# and timed as an input, so that its switching between shift and capture is checked at every scan flop and
+# clock gate, and the clock gates pass their clock to the registers behind them.
 set_case_analysis 1 [get_ports test_mode]
 
 source /opt/signoff/sdc.tcl
@@ -38,6 +38,10 @@ set_output_delay {*}$register -max 3000 $csr_outputs
 set_output_delay {*}$register -min 0 $csr_outputs
 
 # scan chains, 0 to 14 on core_clk and 15 on reg_clk
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_input_delay {*}$register -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$register -min 0 -add_delay [get_ports scan_en]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core -max 3000 $core_scan_inputs

@@ -1,10 +1,28 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc flow/sdc/func.sdc
+set stage $::env(REPORT_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-set report $::env(REPORTS_DIR)/3_place_paths.rpt
+
+# ideal clocks before the tree, the built tree after it
+if {$stage eq "3_place"} {
+  set conditions "estimated wires, ideal clocks"
+  read_sdc flow/sdc/func.sdc
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_sdc flow/sdc/func.sdc
+  set_propagated_clock [all_clocks]
+  if {$stage eq "4_cts"} {
+    set conditions "estimated wires, clock wires on M5, propagated clocks"
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  } else {
+    set conditions "global-route wires, propagated clocks"
+    estimate_parasitics -global_routing
+  }
+}
+set report $::env(REPORTS_DIR)/${stage}_paths.rpt
 
 # the plan's path classes, first match wins; slack of a path end is in ps
 proc unit {name} {
@@ -55,8 +73,12 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
 }
 
 set channel [open $report w]
-puts $channel "setup at the slow corner after placement: func.sdc, estimated wires, ideal clocks"
+puts $channel "setup at the slow corner, $stage: func.sdc, $conditions"
 puts $channel [format "worst slack %.1f ps, total negative slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+foreach corner {slow fast} {
+  set hold [lindex [find_timing_paths -path_delay min -corner $corner] 0]
+  puts $channel [format "hold at the %s corner: worst slack %.1f ps" $corner [get_property $hold slack]]
+}
 puts $channel ""
 puts $channel "endpoints with under 100 ps of slack, by class"
 puts $channel [format "%-28s %9s %11s %12s  %s" class failing "worst (ps)" "total (ps)" "worst path"]
