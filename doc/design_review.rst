@@ -4,10 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row is a fault shown with a failing
 case. Rows 1 to 10 come from the review of the first plan, rows 11 to 15
-from its second review, and rows 16 to 21 from the review of the changes made
-at RTL freeze (clock gates split after placement, scan enable by mode, fetch
-response capture). Every row is fixed in the Plan and the Interface document,
-or in the file named.
+from its second review, rows 16 to 21 from the review of the changes made at
+RTL freeze (clock gates split after placement, scan enable by mode, fetch
+response capture), and row 22 from the review of the L2 fill's early way
+choice. Every row but row 22, which is accepted, is fixed in the Plan and
+the Interface document or in the file named.
 
 Testbench runs are named by their plusargs. The Murphi models are run by
 ``make model``.
@@ -190,3 +191,13 @@ Testbench runs are named by their plusargs. The Murphi models are run by
      - minor
      - Comment corrected.
      - rtl/mrt_miss.sv
+   * - 22
+     - A hit in the cycle before an L2 fill moves the set's LRU bit, and the
+       fill, whose way was chosen in that cycle, evicts the line just hit.
+       If the L1 fill from that line is then refused, the line is fetched
+       again.
+     - minor
+     - Accepted. The way is chosen a cycle early for timing, which the
+       plan states (section Memories). Function is not affected.
+     - Seen twice in about 17,000 fills over the twelve bench runs, by a
+       monitor bound for the review. No directed bench case.

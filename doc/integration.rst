@@ -195,12 +195,25 @@ because the model would otherwise count that cell into every arc. The kit's
 SRAM macros have only a typical timing view, so paths through them are
 estimates at the slow and fast corners.
 
+The timing models hold the functional mode only. Their clock-to-output arcs
+are the latest path at each corner, so hold at the level above must allow
+for earlier paths (up to 15 ps at the fast corner on the global-route
+database of an earlier run, and more on req_ready). The constraint views
+source /opt/signoff/sdc.tcl, which sets the port budgets from the block's
+mean clock arrival, so the receiving flow needs that file. The LEF's supply
+pins are the ends of the M9 straps at the block edge, and the rest of M9 is
+an obstruction.
+
 Sign-off status
 ---------------
 
-The block is not signed off, and no full sign-off run has been made yet.
-The clock tree has been built once (run 7 of the run records). At the slow
-corner its estimated insertion delay is 430.6 ps and its skew 118.8 ps,
-against 350 ps and 80 ps, so the neighbouring engines must not yet be
-balanced to this tree. The open items, with their figures, are listed in
-the project's pending list and in the README.
+The block is not signed off. Run 11 of the run records is routed and has a
+GDS, and its full sign-off run leaves setup 39.9 ps short on 29 endpoints,
+the worst of them from fetch_req_ready, 18 slew misses, unbuffered scan
+ports, a static IR drop of 8.6% on VSS and 6.3% on VDD, and an RTL
+comparison that fails on register names. Hold is met at both corners. The
+routed tree of core_clk has 345.8 ps of insertion delay and 72.7 ps of skew
+at the slow corner (215.9 ps and 56.4 ps at the fast corner), and the
+neighbouring engines can be balanced to that insertion delay. The open
+items, with their figures, are listed in the project's pending list and in
+the README.

@@ -558,7 +558,10 @@ tree builder is given only the clock port nets, so it ends its tree at the
 clock gates and the free registers, and every gate (ICGx4) drives its
 registers directly. With one gate for each enable, the tree builder hung up
 to three levels of buffers below a gate, and the gate's clock pin ran about
-190 ps ahead of its registers, which every enable path into the gate lost. Clock wires are estimated
+190 ps ahead of its registers, which every enable path into the gate lost.
+After the tree, registers clocked more than 70 ps before the latest one get
+a buffer in front of them, which leaves 10 ps of the skew budget to
+routing. Clock wires are estimated
 with the resistance and capacitance of M5, because the platform's default
 estimate overstates them, and the tree is built of BUFx12 in LVT. The clock
 pins of the 14 macros are disconnected while the tree is built and are then
@@ -633,6 +636,35 @@ them, the margins are these.
    * - placement, clock tree, global route
      - 5%
      - 45 ps
+
+The first full pass (run 11) measured the drift of setup slack from each
+stage to the extracted, routed result, over its 1,000 worst endpoints. The
+margin covers the worst tenth of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Median drift
+     - Margin measured
+   * - synthesis
+     - 67 ps
+     - 392 ps (43%)
+   * - placement
+     - 35 ps
+     - 101 ps (11%)
+   * - clock tree
+     - 22 ps
+     - 74 ps (8%)
+   * - global route
+     - 10 ps
+     - 40 ps (4%)
+
+Run 11 still used the starting margins, so the margins of synthesis,
+placement and the clock tree fall short of its drift. Synthesis has neither
+wires nor a clock tree, and its drift includes the clock insertion delay.
+The next run takes the measured margins. The per-layer table fitted to run
+11's extraction is kept in flow/rc_table.tcl and is used from the same run.
 
 Timing budgets
 --------------

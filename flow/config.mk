@@ -14,7 +14,7 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MRT_MACROS),$(PLATFORM_DIR)/lef/$(mac
 export ADDITIONAL_LIBS = $(foreach macro,$(MRT_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
 
 # synthesis
 # ABC maps for 818 ps, the period less the 10% synthesis margin.

@@ -27,28 +27,46 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
   TAP_CELL_NAME="$(MRT_TAP_CELL)" FILL_CELLS="$(MRT_FILL_CELLS) $(MRT_FILL_CELLS:_L=_R) $(MRT_FILL_CELLS:_L=_SL)"
 
 # A change of what synthesis to placement read starts the build again. One of the clock tree's files starts
-# it again from the clock tree, and one of routing's from routing.
+# it again from the clock tree, and one of routing's from routing. Each stage's inputs are hashed, so that
+# the content of a file counts and not its date.
 PLACE_SCRIPTS = synth scan_swap outline floorplan macros pins keep_macros pdn global_place scan_stitch clock_gates \
   place_repair supplies
+PLACE_INPUTS = flow/config.mk $(foreach name,$(PLACE_SCRIPTS),flow/scripts/$(name).tcl) $(wildcard flow/sdc/*.sdc) \
+  $(MRT_RTL) $(wildcard $(FLOW_TECHNOLOGY))
+CTS_INPUTS = flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl
+ROUTE_INPUTS = flow/route.mk flow/scripts/route_global.tcl flow/scripts/route_fill.tcl flow/scripts/final_layers.tcl
+
+# the hash file is written only when the content differs
+define stage_hash
+$(FLOW_WORK)/$(1).hash: FORCE
+	mkdir -p $$(dir $$@)
+	cat $(2) | sha1sum | cmp -s - $$@ || cat $(2) | sha1sum > $$@
+endef
+$(eval $(call stage_hash,place,$(PLACE_INPUTS)))
+$(eval $(call stage_hash,cts,$(CTS_INPUTS)))
+$(eval $(call stage_hash,route,$(ROUTE_INPUTS)))
+
+.PHONY: FORCE
+FORCE:
+
 FLOW_STAMP = $(FLOW_WORK)/flow.stamp
-$(FLOW_STAMP): flow/config.mk $(foreach name,$(PLACE_SCRIPTS),flow/scripts/$(name).tcl) $(wildcard flow/sdc/*.sdc) $(FLOW_TECHNOLOGY)
+$(FLOW_STAMP): $(FLOW_WORK)/place.hash
 	$(ORFS) clean_all
 	touch $@
 
 CTS_STAMP = $(FLOW_WORK)/cts.stamp
-$(CTS_STAMP): $(FLOW_STAMP) flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl \
-  flow/scripts/clock_balance.tcl
+$(CTS_STAMP): $(FLOW_STAMP) $(FLOW_WORK)/cts.hash
 	$(ORFS) clean_cts clean_route clean_finish
 	touch $@
 
 ROUTE_STAMP = $(FLOW_WORK)/route.stamp
-$(ROUTE_STAMP): $(CTS_STAMP) flow/route.mk flow/scripts/route_global.tcl flow/scripts/route_fill.tcl flow/scripts/final_layers.tcl
+$(ROUTE_STAMP): $(CTS_STAMP) $(FLOW_WORK)/route.hash
 	$(ORFS) clean_route clean_finish
 	touch $@
 
 OPENROAD_CHECK = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: synth floorplan place cts route finish ci-flow early flow-checks floorplan-check place-report \
+.PHONY: synth floorplan place cts route finish eco ci-flow early flow-checks floorplan-check place-report \
   clock-check cell-check route-picture signoff
 
 synth: $(FLOW_STAMP)
@@ -149,6 +167,15 @@ signoff: finish
 	$(MAKE) --no-print-directory -k clock-check cell-check scan-shift xcheck measure route-picture || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+# The last violations of the routed database are repaired as a variant of their own, whose final report
+# and GDS the flow writes as for the base run.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/mrt/eco
+
+eco: finish
+	mkdir -p $(ECO_RESULTS)
+	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_PORT_CLOCK_PS=20 ECO_SETUP_MARGIN_PS=10 $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # the same path classes on a later stage's database, such as report-4_cts or report-5_1_grt
 report-%: $(FLOW_TECHNOLOGY)

@@ -3,7 +3,8 @@ Runs
 
 Every run is the full-size design at 0.909 ns on eight threads. Figures are at
 the slow corner with 5% derates and 27 ps uncertainty, ideal clocks before the
-clock tree. Hold is at the fast corner. A dash means the stage did not reach
+clock tree. Hold is at the fast corner. Run 11's figures are those of the
+sign-off command on the extracted layout. A dash means the stage did not reach
 the measurement.
 
 .. list-table::
@@ -119,3 +120,13 @@ the measurement.
      - \-
      - 6,202 synthesized, 7,269 hold buffers
      - :doc:`clock_gates_run10`
+   * - 11
+     - ad462ec
+     - GDS, full sign-off run in both modes
+     - -39.9 (extracted)
+     - -497 (extracted)
+     - +0.2 (extracted)
+     - 0 (global route)
+     - 0 router violations, DRC pass
+     - 6,319 synthesized, 7,902 final
+     - :doc:`first_full_pass_run11`

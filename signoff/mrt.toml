@@ -40,6 +40,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and clock-gate test enables are added by the flow after synthesis"
 
+[[allow]]
+what = "constant_output"
+names = ["fetch_req_addr[0]", "fetch_req_addr[1]", "fetch_req_addr[2]", "fetch_req_addr[3]", "fetch_req_addr[4]"]
+reason = "a fetch names a 32-byte line, so the low five bits of its byte address are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["fetch_req_id[4]"]
+reason = "a fetch is named by the index of its miss entry, 0 to 15 with 16 entries, in a 5-bit identifier"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "registers are 32 bits wide, so bits 1:0 of the byte address are ignored"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
@@ -54,7 +69,7 @@ reason = "in shift test_mode holds the reset synchronizers' outputs inactive"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr*request_level", "u_csr*reply_level", "u_csr*core_running"]
+from = ["u_csr*request_level", "u_csr*reply_level", "u_csr.u_core.running"]
 reason = "request and reply levels of the register port handshake, and the core domain's run state"
 
 [[crossing]]

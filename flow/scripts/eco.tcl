@@ -1,0 +1,122 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Timing is on the extraction that the final report wrote. Extracting in this session drops the router's
+# patches, and the first ECO run then crashed in detailed routing (run 11).
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(MRT_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# places and sizes of the start, to find what the repair touched
+set start {}
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Registers that capture from an input port and that the routed tree clocks more than ECO_PORT_CLOCK_PS
+# before the registers' mean get a buffer before their leaf. The input budgets count from that mean, and
+# run 11 clocked the miss entries' state 62 ps before it, which failed setup from fetch_req_ready.
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {scan_en test_mode core_rst_n reg_rst_n}} {
+    lappend data_inputs $port
+  }
+}
+set port_registers {}
+foreach path_end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  if {![$pin is_top_level_port]} {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      dict set port_registers [$inst getName]/CLK 1
+    }
+  }
+}
+set arrivals {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  dict set arrivals [get_full_name $pin] [list $pin [expr {[dict get $corners slow] * 1e12}]]
+}
+set mean [expr {[tcl::mathop::+ {*}[lmap entry [dict values $arrivals] {lindex $entry 1}]] / [dict size $arrivals]}]
+set early {}
+dict for {name entry} $arrivals {
+  lassign $entry pin arrival
+  if {[dict exists $port_registers $name] && $arrival < $mean - $::env(ECO_PORT_CLOCK_PS)} {
+    dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set count 0
+dict for {net pins} $early {
+  lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y
+  insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $::env(CLOCK_BALANCE_CELL) \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_clkbalance_$count \
+    -net_name eco_clknet_balance_$count
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  incr count
+}
+utl::info FLW 941 [format "ECO: mean register clock %.1f ps, %d port registers on %d leaves held back" $mean \
+  [llength [concat {*}[dict values $early]]] $count]
+
+# The last slew and setup misses are repaired to a margin of their own, since the drift from here to sign-off
+# is that of one extraction against another. Hold keeps the flow's margin.
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Cells of the start stay where they are while the new and resized ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# every net of a new, resized or moved cell is routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [dict get $start $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 940 "ECO: [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -5,9 +5,9 @@ against 256 registered memory regions, cuts them at page boundaries, translates 
 page-list cache (L1 2-way 64 sets, L2 2-way 256 sets, misses fetched from host memory through 16 miss entries)
 and sends one physical segment per page to the DMA engine. It merges the DMA engine's partial completions into
 one completion per request. The block is one flat level, `mrt`, on ASAP7 at 1.1 GHz (0.909 ns), with about
-49,000 cells and 14 SRAM macros, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
+50,000 cells and 14 SRAM macros, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![placed layout, run 4](runs/placed_run4.png)
+![routed layout, run 11: units in colour, macros in blue](runs/final_run11.png)
 
 The specification is in [doc/](doc/index.rst): the plan (`doc/plan.rst`), the interface (`doc/interface.rst`),
 the integration notes, the design review table and the protocol models. Runs are recorded in
@@ -15,39 +15,49 @@ the integration notes, the design review table and the protocol models. Runs are
 
 ## Targets and results
 
-Figures come from the commits and runs named in each row (runs are in [runs/](runs/runs.rst)). The block is
-**not signed off**: the first detailed route was stopped in its second pass, so no GDS exists and no full
-`signoff run` has been made. The open items stand in `signoff/pending`.
+The figures come from run 11, built from commit ad462ec (RTL, constraints and flow) and judged by the
+sign-off command and the project's own checks in the commit that records it. The block is **not signed off**:
+the full sign-off run of run 11 ends in SIGNOFF FAIL, and every failing item stands in `signoff/pending` with
+its figure and cause.
 
-| Target | Specification | Measured | Where | Status |
-|---|---|---|---|---|
-| Setup WNS / TNS, SS, 5% OCV | 0 / 0 | +37.4 ps / 0 after placement, ideal clocks; -162.3 ps / -235.8 ns after the clock tree | runs 4 (aa84846) and 7 (7ffd07c) | open: clock-gate enables from inputs and scan_en |
-| Hold, SS and FF | met | +5.9 ps at FF, +12.3 ps at SS after the clock tree, estimated wires | run 7, 7ffd07c | open: not routed |
-| core_clk insertion delay / skew | at most 350 / 80 ps | 430.6 / 118.8 ps at SS, 247.7 / 67.6 ps at FF, before routing | run 7, 7ffd07c | open: gated branches set the depth |
-| SLVT share of instances | at most 32% | 0.4% (241 of 54,646) after placement | run 4, aa84846 | open until routed |
-| Static IR drop per rail | at most 3% | not measured | | open |
-| L1-hit latency | at most 9 cycles | 7 | bench workload, RTL, d492ad8 | met on RTL |
-| Requests / segments per kcycle on L1 hits | 1000 / 1000 | 1000 / 1000 | bench workload, RTL, d492ad8 | met on RTL |
-| Partial completions merged per kcycle | 1000 | 1000 | bench workload, RTL, d492ad8 | met on RTL |
-| Global-route to extracted delay, median of 200 worst paths | within 5% | not measured | | open |
-| Starting utilization (cells and macros over the core) | 54% | 54% at the outline, 56.3% placed | run 4, aa84846 | outline not yet frozen |
-| Coverage, lines / branches | 90% / 90% | 99.8% / 99.5% | signoff, RTL, d492ad8 | met |
-| Mutants caught, all / control | 85% / 70% | 100% / 95% | signoff, RTL, d492ad8 | met; one survivor argued unobservable at the ports |
+| Target | Specification | Measured (run 11) | Status |
+|---|---|---|---|
+| Setup WNS / TNS, SS, 5% OCV, extracted | 0 / 0 | -39.9 ps / -0.497 ns, 29 endpoints | open |
+| Hold, SS and FF | met | met, worst +0.2 ps | met |
+| core_clk insertion delay / skew, routed tree | at most 350 / 80 ps | 345.8 / 72.7 ps at SS, 215.9 / 56.4 ps at FF | met |
+| SLVT share of instances | at most 32% | 2.1% (1,206 of 58,788) | met |
+| Static IR drop per rail | at most 3% | VSS 8.58%, VDD 6.30% | open |
+| L1-hit latency | at most 9 cycles | 7 (bench on the RTL; the bench also passes on the final netlist) | met |
+| Requests / segments per kcycle on L1 hits | 1000 / 1000 | 1000 / 1000 | met |
+| Partial completions merged per kcycle | 1000 | 1000 | met |
+| Global-route to extracted delay, median of 200 worst paths | within 5% | 2.87% | met |
+| Stage margins cover the drift to the extracted result | drift covered | global route 40 of 45 ps; placement 101, clock tree 74, synthesis 392 ps needed against 45, 45 and 91 | open |
+| Utilization at the fixed outline (cells and macros over the core) | 54% at synthesis | 53.8% at synthesis, 58.6% routed | met |
+| Coverage, lines / branches | 90% / 90% | 99.8% / 99.5% | met |
+| Mutants caught, all / control | 85% / 70% | 100% / 95% | met; one survivor argued unobservable |
 
-Closed: specification, reference model, bench and protocol models; the RTL at full size; constraints by mode;
-synthesis with clock gating and 16 scan chains; floorplan, power grid and placement with its checks.
-Open: detailed routing, GDS, the full sign-off run and every figure that needs them (IR drop, correlation, DRC,
-LVS, extracted timing); setup after the clock tree, where clock gates whose enables come from input ports and
-the scan_en tree at the functional clock fail; the clock tree's insertion delay and skew at the slow corner; the
-RTL freeze, the MISS_ENTRIES choice (17 would come nearest 50,000 cells) and the fixed outline. 
-One control mutant survives (an enable of a miss entry's state that no port can observe; see the plan, section
-Verification).
+Closed: RTL frozen at commit ad462ec, with the outline fixed from its netlist (die 241.974 x 151.740 um,
+36,717 um2); the flow to GDS with a database after every stage; detailed routing with no violation; DRC, LVS
+as a connectivity trace (the kit has no LVS deck), routing, grid, clocks, port budgets, hold, equivalence of the
+synthesized and final netlists, the bench on the final netlist, coverage and mutants in the sign-off command;
+the own checks of the clock tree, SLVT share, utilization, global-route correlation, scan shift through all 16
+chains and the four-state run; the hand-off views.
+
+Open, each in `signoff/pending`: setup from fetch_req_ready and fetch_rsp_id into the miss entries' state,
+whose registers the tree clocks about 60 ps before the mean that the input budgets count from; the static IR
+drop, carried by 1.6 um M8 and M9 straps fed at one point a bump; 18 slew misses and 12 unbuffered scan ports;
+the RTL comparison, which fails because synthesis names the flops of unpacked arrays apart from the RTL; the
+stage margins of synthesis, placement and the clock tree. The ECO stage (`make eco`) crashed in detailed routing
+on its first run and has been changed since; its second run is described in the run records.
 
 Known weaknesses: the scan shift simulation does not see a clock gate whose test enable is cut while its
-functional enable stays high; the macro clock buffers and the clock-tree script take clock arrivals from
-procedures inside the sign-off command's SDC library, which are not its documented interface; the bench's fetch
-progress bounds (100 and 200 cycles) and its L1 hit and miss counts in the protocol run rest on the plan's
-replay-protection rule.
+functional enable stays high; the macro clock buffers, the balancing step and the clock-tree script take clock
+arrivals from procedures inside the sign-off command's SDC library, which are not its documented interface;
+the bench's fetch progress bounds (100 and 200 cycles) and its L1 hit and miss counts in the protocol run rest on
+the plan's replay-protection rule; the bench has no directed case for a flush, a reset or an L2 hit in the two
+cycles of an L2 fill (the review of that change saw the last case twice in about 17,000 fills); two explanatory
+comments in the RTL begin with a capital letter, against the team's style, and are kept so that the frozen RTL
+stays byte for byte that of run 11.
 
 ## Tools
 
@@ -57,7 +67,8 @@ Icarus Verilog and KLayout's Python module in `$PYTHON_EXE`. `make model` also n
 
 ## Use
 
-The build folder `build/` may be a link to a cache folder outside the checkout.
+The build folder `build/` may be a link to a cache folder outside the checkout. Each stage of the flow is built
+again when the content of its inputs changes.
 
 | Command | What it does |
 |---|---|
@@ -65,7 +76,11 @@ The build folder `build/` may be a link to a cache folder outside the checkout.
 | `make bench` | the bench on the RTL, as sign-off runs it |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make model` | Murphi models of the miss protocol and the merge pipeline (outside CI) |
-| `make synth`, `make place` | the flow to synthesis or placement, in `build/flow` |
+| `make synth`, `make place`, `make finish` | the flow to synthesis, placement or GDS, in `build/flow` |
+| `make report-4_cts`, `make report-5_1_grt` | setup by path class and hold on a stage's database (`make place-report` for placement, with a picture) |
 | `make scan-shift` | scan shift simulation through all 16 chains of the final database (SCAN_DB names another, such as 3_place.odb) |
-| `make signoff` | the whole flow to GDS, every sign-off check in both modes, and the project's own checks (clock tree, SLVT share, scan shift, four-state run) |
-| `make place-report` | setup by path class and a picture of the placed design |
+| `make measure` | stage drift, global-route correlation and utilization of a finished run (MEASURE_RESULTS names another) |
+| `make rc-table` | fits the per-layer R and C to the final extraction and writes `flow/rc_table.tcl` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/handoff` |
+| `make eco` | repairs the last violations of the routed database as the flow variant `eco` |
+| `make signoff` | the whole flow to GDS, every sign-off check in both modes, the project's own checks and the hand-off views |
