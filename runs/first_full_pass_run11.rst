@@ -198,7 +198,35 @@ ECO
 make eco repairs the routed database as a variant of its own. Its first run
 extracted the wires in its own session, which drops the router's patches,
 and detailed routing then crashed (signal 11) while reading the design.
-The stage now reads the final report's parasitics instead.
+The stage now reads the final report's parasitics instead, and its second
+run routed again the 448 nets of the cells it touched, to 0 violations.
+
+It held back one port register only, since on its own measure of the
+arrivals (midway between early and late) the miss entries' state registers
+lie within 20 ps of the mean. Sign-off with signoff/mrt_eco.toml, whose
+frozen table keeps ports, logic, pins and outline (all five items pass),
+gave these changes against the base run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 11
+     - Run 11 with the ECO
+   * - setup WNS, SS
+     - -39.9 ps, 29 endpoints
+     - -39.3 ps, 28 endpoints
+   * - slew over the limit
+     - 18 pins, up to 36 ps
+     - 2 pins, up to 14 ps
+   * - scan ports without a buffer
+     - 12
+     - 10
+
+The ECO's own sign-off verdict is SIGNOFF FAIL, with the same open items as
+the base run and its record check failing, since runs/signoff.csv holds no
+row of its name and the pending list none of its keys. The base run stays
+the reference of the README.
 
 Next
 ----

@@ -304,7 +304,7 @@ result layers [expr {![llength $stray]}] "[llength $stray] wires above their top
 result grid [expr {[dict exists $supply_layers M8] && [dict exists $supply_layers $top_supply_layer]}] "supply layers [lsort [dict keys $supply_layers]]"
 
 # IR feed points of the sign-off configuration, each on an M9 strap of its own net
-set channel [open signoff/mrt.toml]
+set channel [open signoff/mrt_setup.toml]
 set configuration [read $channel]
 close $channel
 foreach net_name {VDD VSS} {

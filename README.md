@@ -47,8 +47,8 @@ Open, each in `signoff/pending`: setup from fetch_req_ready and fetch_rsp_id int
 whose registers the tree clocks about 60 ps before the mean that the input budgets count from; the static IR
 drop, carried by 1.6 um M8 and M9 straps fed at one point a bump; 18 slew misses and 12 unbuffered scan ports;
 the RTL comparison, which fails because synthesis names the flops of unpacked arrays apart from the RTL; the
-stage margins of synthesis, placement and the clock tree. The ECO stage (`make eco`) crashed in detailed routing
-on its first run and has been changed since; its second run is described in the run records.
+stage margins of synthesis, placement and the clock tree. The ECO stage (`make eco`) brought the slew misses from 18
+pins to 2 and setup to -39.3 ps, with its frozen table passing; it is described in the run records.
 
 Known weaknesses: the scan shift simulation does not see a clock gate whose test enable is cut while its
 functional enable stays high; the macro clock buffers, the balancing step and the clock-tree script take clock
