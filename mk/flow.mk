@@ -3,6 +3,8 @@ export FLOW_HOME
 
 FLOW_WORK ?= build/flow
 FLOW_CPUS ?= 0-7
+# runs repeat exactly only at a fixed thread count
+FLOW_THREADS ?= 8
 PYTHON_EXE ?= python3
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mrt/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/mrt/base
@@ -19,7 +21,7 @@ $(FLOW_TECHNOLOGY): flow/scripts/technology.tcl
 	  tclsh flow/scripts/technology.tcl $(FLOW_HOME)/platforms/asap7 $@
 
 ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/route.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 \
+  DESIGN_CONFIG=flow/route.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) \
   MRT_RTL="$(MRT_RTL)" \
   DONT_USE_CELLS="$(MRT_DONT_USE_CELLS)" SYNTH_DONT_USE="$(MRT_SYNTH_DONT_USE)" \
   CTS_BUF_LIST="$(MRT_CTS_BUF_LIST)" HOLD_BUFFERS="$(MRT_HOLD_BUFFERS)" \
@@ -64,7 +66,7 @@ $(ROUTE_STAMP): $(CTS_STAMP) $(FLOW_WORK)/route.hash
 	$(ORFS) clean_route clean_finish
 	touch $@
 
-OPENROAD_CHECK = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads 8 -exit
+OPENROAD_CHECK = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 .PHONY: synth floorplan place cts route finish eco ci-flow early flow-checks floorplan-check place-report \
   clock-check cell-check route-picture signoff
@@ -121,7 +123,7 @@ place-report: place
 FLOW_SIGNOFF ?= signoff/mrt.toml
 
 early: place
-	signoff run $(FLOW_SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out $(FLOW_WORK)/early -j 8
+	signoff run $(FLOW_SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out $(FLOW_WORK)/early -j $(FLOW_THREADS)
 
 ci-flow: flow-checks floorplan-check early
 
@@ -163,7 +165,7 @@ route-picture: finish
 # the routed design through every check of both modes, then the own checks and the hand-off views
 signoff: finish
 	status=0; \
-	taskset -c $(FLOW_CPUS) signoff run $(FLOW_SIGNOFF) -j 8 || status=1; \
+	taskset -c $(FLOW_CPUS) signoff run $(FLOW_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k clock-check cell-check scan-shift xcheck measure route-picture || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
