@@ -12,6 +12,9 @@ foreach inst [$block getInsts] {
     set kind other
   }
   puts $channel "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  if {$kind eq "macro"} {
+    puts $channel "label [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]"
+  }
 }
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
