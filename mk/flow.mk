@@ -68,7 +68,7 @@ $(ROUTE_STAMP): $(CTS_STAMP) $(FLOW_WORK)/route.hash
 
 OPENROAD_CHECK = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan place cts route finish eco ci-flow early flow-checks floorplan-check place-report \
+.PHONY: synth floorplan place cts route finish eco final ci-flow early flow-checks floorplan-check place-report \
   clock-check cell-check route-picture signoff
 
 synth: $(FLOW_STAMP)
@@ -134,36 +134,37 @@ CLOCK_SKEW_PS = 80
 SLVT_LIMIT_PCT = 32
 OWN_LOGS = $(FLOW_WORK)/own
 
-clock-check: finish
+clock-check: final
 	mkdir -p $(OWN_LOGS)
-	CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SDC=flow/sdc/func.sdc CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) \
+	CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SDC=flow/sdc/func.sdc CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) \
 	  CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) $(ORFS) run RUN_SCRIPT=scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree \
 	  > $(OWN_LOGS)/clock_tree.log 2>&1 || true
 	scripts/judge.sh $(OWN_LOGS)/clock_tree.log signoff/pending
-	if CLOCK_DB=$(FLOW_RESULTS)/6_final.odb CLOCK_SDC=flow/sdc/func.sdc CLOCK_INSERTION_PS=1 CLOCK_SKEW_PS=1 \
+	if CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SDC=flow/sdc/func.sdc CLOCK_INSERTION_PS=1 CLOCK_SKEW_PS=1 \
 	  $(ORFS) run RUN_SCRIPT=scripts/clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_fault > $(OWN_LOGS)/clock_tree_fault.log 2>&1; then \
 	  echo "clock tree check passed a limit of 1 ps"; exit 1; \
 	fi
 	grep -m1 "^FAIL clock_tree:skew/slow " $(OWN_LOGS)/clock_tree_fault.log
 
-cell-check: finish
+cell-check: final
 	mkdir -p $(OWN_LOGS)
-	CELLS_DB=$(FLOW_RESULTS)/6_final.odb SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) $(OPENROAD_CHECK) scripts/cell_share.tcl \
+	CELLS_DB=$(FINAL_RESULTS)/6_final.odb SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) $(OPENROAD_CHECK) scripts/cell_share.tcl \
 	  > $(OWN_LOGS)/cells.log 2>&1 || true
 	cat $(OWN_LOGS)/cells.log
 	scripts/judge.sh $(OWN_LOGS)/cells.log signoff/pending
-	if CELLS_DB=$(FLOW_RESULTS)/6_final.odb SLVT_LIMIT_PCT=0 $(OPENROAD_CHECK) scripts/cell_share.tcl \
+	if CELLS_DB=$(FINAL_RESULTS)/6_final.odb SLVT_LIMIT_PCT=0 $(OPENROAD_CHECK) scripts/cell_share.tcl \
 	  > $(OWN_LOGS)/cells_fault.log 2>&1; then \
 	  echo "cell check passed an SLVT limit of 0%"; exit 1; \
 	fi
 	grep -m1 "^FAIL cells:slvt_share " $(OWN_LOGS)/cells_fault.log
 
-route-picture: finish
-	PICTURE_STAGE=6_final $(ORFS) run RUN_SCRIPT=flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_final
-	$(PYTHON_EXE) flow/scripts/picture.py $(FLOW_REPORTS)/6_final_boxes.txt $(FLOW_REPORTS)/6_final.png
+route-picture: final
+	PICTURE_STAGE=6_final $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_final
+	$(PYTHON_EXE) flow/scripts/picture.py $(FLOW_WORK)/reports/asap7/mrt/eco/6_final_boxes.txt \
+	  $(FLOW_WORK)/reports/asap7/mrt/eco/6_final.png
 
 # the routed design through every check of both modes, then the own checks and the hand-off views
-signoff: finish
+signoff: final
 	status=0; \
 	taskset -c $(FLOW_CPUS) signoff run $(FLOW_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k clock-check cell-check scan-shift xcheck measure route-picture || status=1; \
@@ -171,13 +172,29 @@ signoff: finish
 	exit $$status
 
 # The last violations of the routed database are repaired as a variant of their own, whose final report
-# and GDS the flow writes as for the base run.
+# and GDS the flow writes as for the base run. Its database is the one that sign-off and the own checks
+# judge. It is made again when its script or the routed database changes.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/mrt/eco
+FINAL_RESULTS = $(ECO_RESULTS)
+ECO_STAMP = $(FLOW_WORK)/eco.stamp
+
+$(FLOW_WORK)/eco.hash: FORCE
+	cat flow/scripts/eco.tcl mk/flow.mk $(FLOW_RESULTS)/6_final.odb | sha1sum | cmp -s - $@ || \
+	  cat flow/scripts/eco.tcl mk/flow.mk $(FLOW_RESULTS)/6_final.odb | sha1sum > $@
+
+$(ECO_STAMP): $(FLOW_WORK)/eco.hash
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_PORT_CLOCK_PS=20 ECO_SETUP_MARGIN_PS=10 \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
 
 eco: finish
-	mkdir -p $(ECO_RESULTS)
-	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_PORT_CLOCK_PS=20 ECO_SETUP_MARGIN_PS=10 $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(MAKE) --no-print-directory $(ECO_STAMP)
+
+# the database that make signoff ends with
+final: eco
 
 # the same path classes on a later stage's database, such as report-4_cts or report-5_1_grt
 report-%: $(FLOW_TECHNOLOGY)

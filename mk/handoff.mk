@@ -2,7 +2,7 @@
 
 BUILD ?= build
 HANDOFF = $(BUILD)/handoff
-HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+HANDOFF_RESULTS ?= $(FINAL_RESULTS)
 HANDOFF_SDC ?= flow/sdc/func.sdc
 HANDOFF_CORES ?= 8
 
@@ -13,7 +13,7 @@ HANDOFF_TIMING = HANDOFF_DB=$(HANDOFF_RESULTS)/6_final.odb HANDOFF_SPEF=$(HANDOF
   HANDOFF_SDC=$(HANDOFF_SDC) $(ORFS) run NUM_CORES=$(HANDOFF_CORES) RUN_SCRIPT=scripts/handoff_timing.tcl \
   TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
-handoff: finish
+handoff: final
 	for file in 6_final.odb 6_final.gds; do \
 	  test -f $(HANDOFF_RESULTS)/$$file || { echo "$(HANDOFF_RESULTS)/$$file is missing"; exit 1; }; \
 	done

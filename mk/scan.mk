@@ -1,7 +1,7 @@
 .PHONY: scan-shift
 
 # shift through every chain of a database, the final one unless SCAN_DB names another
-SCAN_DB ?= $(FLOW_RESULTS)/6_final.odb
+SCAN_DB ?= $(FINAL_RESULTS)/6_final.odb
 SCAN_CPUS ?= 12-14
 
 scan-shift:
