@@ -5,6 +5,7 @@ const
   ENTRIES : 2;
   REQUESTS : 3;
   PIPE_DEPTH : 2;
+  QUEUE_DEPTH : 2;
   LINES : 3;
   SCENARIOS : 6;
 
@@ -13,6 +14,8 @@ type
   RequestId : 0 .. REQUESTS - 1;
   PipeSlot : 0 .. PIPE_DEPTH - 1;
   PipeCount : 0 .. PIPE_DEPTH;
+  QueueSlot : 0 .. QUEUE_DEPTH - 1;
+  QueueCount : 0 .. QUEUE_DEPTH;
   LineId : 0 .. LINES - 1;
   ScenarioId : 0 .. SCENARIOS - 1;
   SegmentId : 0 .. 1;
@@ -77,6 +80,7 @@ type
 
   FetchRequest : record
     valid : boolean;
+    sent : boolean;
     line : LineId;
     version : Version;
   end;
@@ -108,6 +112,8 @@ var
   lookup : array [EntryId] of boolean;
   fetches : array [EntryId] of Fetch;
   fetch_request : array [EntryId] of FetchRequest;
+  fetch_queue : array [QueueSlot] of EntryId;
+  queue_count : QueueCount;
   fetch_response : FetchResponse;
   fill_port : FillPort;
   l1 : Line;
@@ -302,9 +308,12 @@ ruleset s0 : ScenarioId; s1 : ScenarioId; s2 : ScenarioId do
       end;
       undefine fetch_request[e];
       fetch_request[e].valid := false;
+      fetch_request[e].sent := false;
       reserved[e] := false;
       reserved_flushed[e] := false;
     end;
+    undefine fetch_queue;
+    queue_count := 0;
     undefine fetch_response;
     fetch_response.valid := false;
     undefine fill_port;
@@ -483,7 +492,13 @@ ruleset e : EntryId do
         entry.number := message.number;
       elsif message.kind = M_MISS & entry.state = E_LOOKUP then
         entry.state := E_FETCH;
+        if queue_count = QUEUE_DEPTH then
+          error "a fetch found the output queue full";
+        end;
+        fetch_queue[queue_count] := e;
+        queue_count := queue_count + 1;
         fetch_request[e].valid := true;
+        fetch_request[e].sent := false;
         fetch_request[e].line := entry_line(e);
         fetch_request[e].version := requests[entry.request].version;
       elsif message.kind = M_FILLED & (entry.state = E_LOOKUP | entry.state = E_FETCH) then
@@ -548,9 +563,9 @@ ruleset e : EntryId do
     end;
   end;
 
-  -- host answers in any order and after any delay
+  -- host answers in any order and after any delay, but only a fetch that has left the port
   rule "host answers a fetch"
-    fetch_request[e].valid & !fetch_response.valid
+    fetch_request[e].valid & fetch_request[e].sent & !fetch_response.valid
   ==>
   begin
     fetch_response.valid := true;
@@ -559,7 +574,27 @@ ruleset e : EntryId do
     fetch_response.version := fetch_request[e].version;
     undefine fetch_request[e];
     fetch_request[e].valid := false;
+    fetch_request[e].sent := false;
   end;
+end;
+
+-- the entry counts its fetch as in flight from the push, before the request leaves the port
+rule "fetch request leaves the port"
+  queue_count > 0
+==>
+var
+  head : EntryId;
+begin
+  head := fetch_queue[0];
+  assert fetch_request[head].valid & !fetch_request[head].sent "a queued fetch was already sent";
+  fetch_request[head].sent := true;
+  for i : QueueSlot do
+    if i + 1 < queue_count then
+      fetch_queue[i] := fetch_queue[i + 1];
+    end;
+  end;
+  queue_count := queue_count - 1;
+  undefine fetch_queue[queue_count];
 end;
 
 rule "fetch response written into L2"
@@ -675,6 +710,13 @@ invariant "one entry fetches a line"
 invariant "a fetch belongs to its entry"
   forall f : EntryId do
     fetches[f].busy -> (entries[f].state = E_LOOKUP | entries[f].state = E_FETCH)
+  end;
+
+invariant "a queued fetch belongs to an entry that fetches and has not left the port"
+  forall i : QueueSlot do
+    i < queue_count ->
+      (fetches[fetch_queue[i]].busy & entries[fetch_queue[i]].state = E_FETCH
+       & fetch_request[fetch_queue[i]].valid & !fetch_request[fetch_queue[i]].sent)
   end;
 
 invariant "a new request in flight always has an entry left"
