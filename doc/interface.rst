@@ -285,8 +285,9 @@ been accepted, the request is completed within 200 cycles, provided
 seg_ready and cpl_ready are high and the DMA engine answers at once. That
 line is not fetched again before the requests that waited on it have read
 it, even while the translation path is stalled. The block holds fetch_rsp_ready high outside reset
-except while a line is being written into its caches (at most two cycles per
-response).
+except in the cycle after each accepted response and, when the response's
+line is written into the caches, in the cycle after that (at most two cycles
+per response).
 
 A response whose identifier has no fetch in flight is accepted, dropped, and
 sets STATUS.stale_fetch. This happens after a core reset, if the host
@@ -341,9 +342,11 @@ edge on which the request was accepted (the plan's pipeline gives 7). The latenc
 accepting edge to the edge after which seg_valid of that segment is first
 high.
 
-req_ready, pcpl_ready and fetch_rsp_ready come from registers. pcpl_ready
-falls while the completion queue could overflow, so cpl_ready held low
-eventually stops partial completions. pcpl_ready is also low for a cycle while
+req_ready, pcpl_ready and fetch_rsp_ready come from registers, and so do
+fetch_req_valid, fetch_req_addr and fetch_req_id. fetch_req_ready,
+fetch_rsp_valid, fetch_rsp_id and fetch_rsp_data reach only registers at the
+port. pcpl_ready falls while the completion queue could overflow, so
+cpl_ready held low eventually stops partial completions. pcpl_ready is also low for a cycle while
 the block closes a request itself (a rejected or zero-length request, or
 one ended by a page fault), so that the close can enter the merge pipeline.
 

@@ -326,6 +326,54 @@ L2 read and its decision, the entry repeats the lookup, because it would
 otherwise wait on a fetch that was never sent. A fetch response whose ID has no fetch in flight is
 dropped and sets a sticky status bit.
 
+The fetch ports are registered at the block boundary, because the host
+interface takes 500 ps of the cycle on both of them. A fetch is chosen from
+the entries, its root and line are read, and their sum enters a queue of two
+registers, the first of which drives fetch_req_valid, fetch_req_addr and
+fetch_req_id. fetch_req_ready reaches only the queue's two valid flops and the
+fetch counter event. The port register is loaded only while it is empty, so
+a fetch leaves at most every other cycle, which is also the rate of the three
+steps ahead of the queue. An entry counts its fetch as in flight from the
+edge on which the request enters the queue, since no response can come back
+before the request has left the port.
+
+A fetch response is taken into the response register on the accepting edge
+with no decode in front of it. In the next cycle its ID is looked up in the
+entries, together with the index and line that the fill needs. A live
+response is then written into L2 and L1, and a stale one only sets the
+status bit. fetch_rsp_ready is a register. It falls on every accepting edge
+and stays low for one more cycle while a live line is written, so the
+response register holds the line until the write and a response is never
+lost. During a core reset fetch_rsp_ready is low, and a response in the first
+cycle after the reset finds every entry free and is dropped as stale.
+
+The queue does not change the drain or the reset. A request whose fetch
+waits in the queue keeps its tag open, so a descriptor write or invalidate
+waits for it like any other request that it drains. A core reset empties the
+queue together with the entries, and a fetch that never left the port cannot
+be answered.
+
+Without contention a miss takes the figures below, in core_clk edges counted
+from the accepting edge to the edge after which the valid is first high. They
+are the smallest seen over every fetch of the bench's protocol, miss_storm,
+replays and random (seed 1) runs. The registered boundary does not lengthen
+them, because the ID lookup shares its cycle with the lookup of the fill's
+index and line, and the queue is loaded on the edge that loaded the port
+register before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Edges
+   * - request accepted (req_valid and req_ready)
+     - fetch_req_valid of its line
+     - 14
+   * - fetch response accepted (fetch_rsp_valid and fetch_rsp_ready)
+     - seg_valid of the request's first replayed segment
+     - 9
+
 A miss never waits for an entry. This is guaranteed by an admission credit,
 checked where a new request enters the splitter. A new request enters only
 while the free entries outnumber the new requests that can still miss,
@@ -849,8 +897,8 @@ A short four-state simulation in Icarus (``make xcheck``) fails if any
 control output is unknown after reset. The miss protocol and the merge
 pipeline are model-checked in Murphi before their RTL is written
 (``make model``, outside CI). The miss model (model/mrt_miss.m) covers park,
-admission credit, fetch, fill, replay, squash, drain and invalidate with two
-entries. The merge model (model/mrt_merge.m) follows the merge pipeline cycle
+admission credit, fetch through the request queue, fill, replay, squash,
+drain and invalidate with two entries. The merge model (model/mrt_merge.m) follows the merge pipeline cycle
 by cycle with a queue of two. Their sizes, what they leave out and what they
 found are given in the Protocol models document.
 
@@ -898,3 +946,52 @@ failing case behind each.
      - Register port and commands
    * - Status codes are defined, and the merged status is the highest code.
      - Completion merger
+
+Changes after the RTL freeze
+----------------------------
+
+One change was made to the frozen RTL, and it is included in the sections
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Section
+   * - The fetch ports of mrt_miss are registered at the boundary, with a
+       queue of two registers for fetch requests and the response ID looked
+       up from the response register.
+     - Run 11 missed setup at the slow corner by 39.9 ps on 29 endpoints,
+       the worst from fetch_req_ready into a miss entry's state
+       (entry_state), through about twelve levels of decode. At global
+       route every failing endpoint started at fetch_req_ready or
+       fetch_rsp_id. The host interface takes 500 ps of the 909 ps cycle,
+       and after the 27 ps uncertainty, 5% on-chip variation and
+       clock-to-q little more than 300 ps is left inside the block.
+     - Miss tracking
+
+The miss latency given in Miss tracking is the same before and after the
+change. On the synthesized netlists, without wires and with ideal clocks,
+the paths from the fetch ports are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frozen RTL (run 11)
+     - Changed RTL
+   * - fetch_req_ready
+     - 66 flops through up to 11 gate levels, 80.4 ps slack
+     - fetch_req_valid and the fetch event, 3 gate levels, 303.4 ps slack
+   * - fetch_rsp_id
+     - 4 flops through up to 6 gate levels, 105.3 ps slack
+     - its bit of the response register, no gate, 364.8 ps slack
+   * - fetch_rsp_valid
+     - 3 flops through up to 4 gate levels
+     - fetch_rsp_ready and the response valid flop, 2 gate levels
+
+Synthesis of the changed RTL gives 50,460 cells (run 11: 50,192), of which
+u_miss has 15,429 cells and 3,363 flops (15,163 and 3,311), and the outline
+fixed at the freeze is kept. The change has not yet been placed and routed,
+so the setup figure of run 11 stays open until the next full run.

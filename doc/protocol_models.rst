@@ -31,13 +31,13 @@ build/model. The target is not run in CI.
    * - mrt_miss.m
      - CREDIT_AT_ENTRY true
      - no error
-     - 4,777,468
-     - 83 s
+     - 5,201,424
+     - 96 s
    * - mrt_miss.m
      - CREDIT_AT_ENTRY false
      - deadlock
-     - 863,949 at the error
-     - 6 s
+     - 936,537 at the error
+     - 9 s
    * - mrt_merge.m
      - RESERVATION true
      - no error
@@ -54,15 +54,17 @@ Miss protocol model
 
 The model contains the rendezvous engine, the input register, the splitter,
 the pipeline from the splitter to the L1 tag compare, the miss entries, the L2
-lookup, the L1 fill port, the host interface and the command engine. Each is
+lookup, the fetch request queue, the L1 fill port, the host interface and the
+command engine. Each is
 a set of rules that takes one message or makes one step. A request passes the
 input register, waits in front of the splitter for its admission credit, and
 is cut into segments. A segment that hits at the tag compare is sent. A
 segment that misses parks its request in a free entry, and the younger
 segments of that request are squashed. The entry asks L2. On a hit the line
 goes to the L1 fill port. On a miss the entry fetches the line, or waits on
-the entry that already fetches it. The fetch response is written into L2 and
-then into L1, which reserves the set for every entry that the fill serves.
+the entry that already fetches it. The fetch enters the request queue, and
+the host sees it only once it has left the queue at the port. The fetch
+response is written into L2 and then into L1, which reserves the set for every entry that the fill serves.
 Each of these entries then replays its request through the splitter ahead of
 new requests.
 
@@ -81,6 +83,8 @@ new requests.
      - one set of one way each, so any two lines collide
    * - splitter to tag compare
      - 2 segments
+   * - fetch request queue
+     - 2 fetches, in order
    * - descriptor commands
      - one write or one invalidate of index 0, latched at any point or never
 
@@ -117,6 +121,9 @@ The checks are these.
 
 * Ownership: no two fetches in flight are for one line, a fetch belongs to an
   entry that waits for it, and a miss always finds a free entry.
+* Queue: every fetch in the request queue belongs to an entry that fetches
+  and has not yet reached the host, and the host answers only a fetch that
+  has left the queue.
 * Reservation: the first segment of a replay finds its line in L1 unless a
   flash invalidate came after the fill.
 * Data: a segment is translated with the page list of the descriptor that was
@@ -129,6 +136,9 @@ The checks are these.
   from every state all three requests can still complete (rumur's liveness
   check).
 
+A copy of the miss model whose host may answer a fetch that is still in the
+request queue fails the queue check after 36,301 states.
+
 Miss protocol decisions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -137,6 +147,9 @@ Miss protocol decisions
   can still miss, counting the one in the splitter and those between it and
   the tag compare. An entry counts as free only once it has taken its release.
   Replays need no credit, because a replay that misses again keeps its entry.
+* An entry counts its fetch as in flight from the step on which the fetch
+  enters the request queue. The host answers only after the fetch has left
+  the queue, so no response can find its entry still waiting to send.
 * A miss entry stays allocated until the last segment of its replayed request
   has passed the tag compare.
 * A fill does not write an L1 set that is reserved for another entry's replay.
@@ -160,7 +173,11 @@ Miss protocol decisions
 Left out of the miss model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model has no clock, so fill stalls and latency are not seen. The caches
+The model has no clock, so fill stalls and latency are not seen. With two
+entries the request queue never fills, so the stall of the fetch steps on a
+full queue is not reached. The fetch response slot stands for the response
+register at the port, and the lookup of its ID is part of the step that
+writes L2. The caches
 have one set and one way without LRU. Page faults, rejected requests other
 than those after an invalidate, and stale fetch responses are not modelled.
 The segment output and the DMA engine are not modelled. A request completes
