@@ -50,14 +50,20 @@ the RTL comparison, which fails because synthesis names the flops of unpacked ar
 stage margins of synthesis, placement and the clock tree. The ECO stage (`make eco`) brought the slew misses from 18
 pins to 2 and setup to -39.3 ps, with its frozen table passing; it is described in the run records.
 
+After run 11 the fetch ports of the miss unit were registered at the block boundary, so that fetch_req_ready and
+fetch_rsp_id reach only port registers (Plan, section Changes after the RTL freeze). The bench, the four-state run,
+the models, coverage (99.8% of lines, 99.5% of branches) and mutants (30 of 30, control 19 of 20, the same survivor)
+pass on the changed RTL. It has been synthesized but not yet placed and routed, so the setup item stays open until
+the next full run.
+
 Known weaknesses: the scan shift simulation does not see a clock gate whose test enable is cut while its
 functional enable stays high; the macro clock buffers, the balancing step and the clock-tree script take clock
 arrivals from procedures inside the sign-off command's SDC library, which are not its documented interface;
 the bench's fetch progress bounds (100 and 200 cycles) and its L1 hit and miss counts in the protocol run rest on
 the plan's replay-protection rule; the bench has no directed case for a flush, a reset or an L2 hit in the two
-cycles of an L2 fill (the review of that change saw the last case twice in about 17,000 fills); two explanatory
-comments in the RTL begin with a capital letter, against the team's style, and are kept so that the frozen RTL
-stays byte for byte that of run 11.
+cycles of an L2 fill (the review of that change saw the last case twice in about 17,000 fills); an explanatory
+comment in mrt_l2 begins with a capital letter, against the team's style, and is kept so that the L2 unit stays
+byte for byte that of run 11.
 
 ## Tools
 
