@@ -803,12 +803,16 @@ model. Its runs are selected by plusargs.
    * - test=miss_storm
      - more distinct concurrent misses than entries, slow and reordered
        fetch responses, shared fetches of one line, new requests waiting for
-       credit while replays enter
+       credit while replays enter, a fetch held at the port by
+       fetch_req_ready low for 200 cycles while earlier responses fill and
+       a hit passes, and fetch_req_ready toggling every cycle under 24 cold
+       lines
    * - test=replays
      - every miss entry in turn waiting on a held fetch while a later miss
-       decides, a waiting lookup swept over the fill of its line, and three
+       decides, a waiting lookup swept over the fill of its line, three
        lines of one set filled while the completion port stalls the
-       translation path
+       translation path, and an L2 hit swept over the fill of another line,
+       in another set and in its own L2 set
    * - test=merge
      - cpl_ready held low while final partial completions stream, tags 2k
        and 2k+1 back to back, a segment count written while the sibling is
@@ -816,10 +820,14 @@ model. Its runs are selected by plusargs.
    * - test=commands
      - descriptor write and invalidate during traffic on that index with
        slow fetches and a partial completion held back, busy polling,
-       overrun, descriptor read
+       overrun, descriptor read, a write and an invalidate latched while the
+       fetch of a request on the index waits at the port
    * - test=reset_core
      - core reset alone mid-traffic, then a stale fetch response and a
-       stale partial completion, and an access in the first cycle after
+       stale partial completion, and an access in the first cycle after, a
+       stale fetch response valid from inside the reset or from each of the
+       first seven edges after it, and a core reset asserted in each of the
+       eight cycles from the one before a fetch response is taken
    * - test=reset_reg
      - register reset alone in each cycle of a register transfer, and an
        access in the first cycle after

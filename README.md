@@ -54,8 +54,9 @@ Known weaknesses: the scan shift simulation does not see a clock gate whose test
 functional enable stays high; the macro clock buffers, the balancing step and the clock-tree script take clock
 arrivals from procedures inside the sign-off command's SDC library, which are not its documented interface;
 the bench's fetch progress bounds (100 and 200 cycles) and its L1 hit and miss counts in the protocol run rest on
-the plan's replay-protection rule; the bench has no directed case for a flush, a reset or an L2 hit in the two
-cycles of an L2 fill (the review of that change saw the last case twice in about 17,000 fills); two explanatory
+the plan's replay-protection rule; the bench has no directed case for a flush in the cycles of an L2 fill, and a
+core reset cannot show whether the caches were cleared, because every region must be written again after it and
+a descriptor write clears both caches; two explanatory
 comments in the RTL begin with a capital letter, against the team's style, and are kept so that the frozen RTL
 stays byte for byte that of run 11.
 
