@@ -47,9 +47,10 @@ foreach path_end [find_timing_paths -from $data_inputs -path_delay max -group_pa
     }
   }
 }
+source flow/scripts/clock_arrival.tcl
 set arrivals {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-  dict set arrivals [get_full_name $pin] [list $pin [expr {[dict get $corners slow] * 1e12}]]
+dict for {name arrival} [register_arrivals core_clk slow] {
+  dict set arrivals $name [list [get_pins $name] $arrival]
 }
 set mean [expr {[tcl::mathop::+ {*}[lmap entry [dict values $arrivals] {lindex $entry 1}]] / [dict size $arrivals]}]
 set early {}
