@@ -559,20 +559,60 @@ clock gates and the free registers, and every gate (ICGx4) drives its
 registers directly. With one gate for each enable, the tree builder hung up
 to three levels of buffers below a gate, and the gate's clock pin ran about
 190 ps ahead of its registers, which every enable path into the gate lost.
-After the tree, registers clocked more than 70 ps before the latest one get
-a buffer in front of them, which leaves 10 ps of the skew budget to
-routing. Clock wires are estimated
-with the resistance and capacitance of M5, because the platform's default
-estimate overstates them, and the tree is built of BUFx12 in LVT. The clock
-pins of the 14 macros are disconnected while the tree is built and are then
-connected to the register tree. Left to itself, the tree builder puts the
-macros on a tree of their own, whose arrival is far from that of the
-registers they exchange data with.
+Clock wires are estimated with the resistance and capacitance of M5, because
+the platform's default estimate overstates them, and the tree is built of
+BUFx12 in LVT. The clock pins of the 14 macros are disconnected while the
+tree is built and are then connected to the register tree, each by a buffer
+of its own on the leaf whose arrival comes nearest the registers' mean.
+Left to itself, the tree builder puts the macros on a tree of their own,
+whose arrival is far from that of the registers they exchange data with.
+
+After the tree, two balancing steps run on the estimated wires, in this
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Registers
+     - Window on the estimated tree
+     - Means
+   * - early registers
+     - every register
+     - at most 70 ps before the latest
+     - a BUFx4 in front of them on their leaf
+   * - port registers
+     - registers that capture from an input port or launch to an output port
+     - 9 ps before to 16 ps after the mean
+     - a move of the register, or of its clock gate, to a leaf within 30 um
+       whose registers arrive in the window, else a BUFx4 for an early one
+
+The port budgets count from the registers' mean arrival (Timing budgets), so
+a port register clocked away from it loses that time from its port paths.
+Port registers must lie within 20 ps of the mean on the routed tree at the
+slow corner. Less than half of sign-off's bar of 5% of the period is used,
+and the rest covers the drift of later stages. The window on the estimated
+tree leans late because, against the mean, the routed arrivals of run 11's
+port registers came out up to 11 ps earlier and up to 4 ps later than
+estimated, for nine in ten of them. Its width exceeds the delay of one
+balance buffer (about 20 ps), so an early register that is given one lands
+inside it. A register moves to another leaf only where no clock gate lies
+between that leaf and the port. A gated register is shifted by moving its
+gate, which shifts the gate's other registers alike. The port registers are
+found by tracing the timed paths from the input ports and the fan-in of the
+output ports, so a change of the RTL's port registers needs no list. Paths
+that do not count the clock latency (the resets) and false paths (scan_en)
+name none.
+
+The constraints are read again only after both steps, so that the reference
+register of the port budgets is chosen on the finished tree.
 
 The budget is 350 ps of insertion delay and 80 ps of skew at the registers,
-measured on the routed tree by the project's own script. The rendezvous and
-DMA engines balance their trees to this insertion delay, which is what lets
-the port budgets count from the mean clock arrival.
+measured on the routed tree by the project's own script. An arrival is that
+of the rising edge at one corner, midway between its early and its late
+path, as sign-off measures the mean. It is read from OpenSTA's timing graph.
+The rendezvous and DMA engines balance their trees to this insertion delay,
+which is what lets the port budgets count from the mean clock arrival.
 
 Power grid
 ----------

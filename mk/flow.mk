@@ -35,7 +35,8 @@ PLACE_SCRIPTS = synth scan_swap outline floorplan macros pins keep_macros pdn gl
   place_repair supplies
 PLACE_INPUTS = flow/config.mk $(foreach name,$(PLACE_SCRIPTS),flow/scripts/$(name).tcl) $(wildcard flow/sdc/*.sdc) \
   $(MRT_RTL) $(wildcard $(FLOW_TECHNOLOGY))
-CTS_INPUTS = flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl
+CTS_INPUTS = flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl \
+  flow/scripts/clock_arrival.tcl
 ROUTE_INPUTS = flow/route.mk flow/scripts/route_global.tcl flow/scripts/route_fill.tcl flow/scripts/final_layers.tcl
 
 # the hash file is written only when the content differs

@@ -29,18 +29,15 @@ proc clock_root {net} {
   }
 }
 
-# port budgets count from the built tree, so the constraints are read again before repair
-set ::clock_tree_built 1
-source $::env(MRT_SDC)
+source flow/scripts/clock_arrival.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set corner [lindex $::env(CORNERS) 0]
 
-# mean register latency by clock, which also brings the arrivals up to date
+# mean register arrival by clock
 set means {}
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  set times {}
-  dict for {pin corners} $pins {
-    lappend times [expr {[dict get $corners $corner] * 1e12}]
-  }
+foreach clock [lsort -unique [lmap pair $macro_clock_pins {lindex $pair 1}]] {
+  set times [dict values [register_arrivals $clock $corner]]
   dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
@@ -56,8 +53,7 @@ foreach net [$block getNets] {
     continue
   }
   set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrival $root $corner]} {
+  if {[catch {clock_arrival $pin $root $corner} arrival]} {
     continue
   }
   set places {}
@@ -66,7 +62,7 @@ foreach net [$block getNets] {
       lappend places [[$iterm getInst] getLocation]
     }
   }
-  dict lappend nets $root [list $net [expr {[dict get $arrival $root $corner] * 1e12}] $places]
+  dict lappend nets $root [list $net $arrival $places]
 }
 
 # Each macro clock pin gets a BUFx12 of its own beside it, fed from the register tree's net whose arrival,
@@ -112,6 +108,10 @@ foreach pair $macro_clock_pins {
 # the new buffers legalized, and the early registers held back
 detailed_placement
 source flow/scripts/clock_balance.tcl
+
+# Port budgets count from the mean of the finished tree, so the constraints are read again only now.
+set ::clock_tree_built 1
+source $::env(MRT_SDC)
 estimate_parasitics -placement
 
 # Setup repair covers the worst tenth of the failing endpoints. The tree leaves about 9,600 of them, most
