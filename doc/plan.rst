@@ -594,9 +594,9 @@ slow corner. Less than half of sign-off's bar of 5% of the period is used,
 and the rest covers the drift of later stages. The window on the estimated
 tree leans late because, against the mean, the routed arrivals of run 11's
 port registers came out up to 11 ps earlier and up to 4 ps later than
-estimated, for nine in ten of them. Its width exceeds the delay of one
-balance buffer (about 20 ps), so an early register that is given one lands
-inside it. A register moves to another leaf only where no clock gate lies
+estimated, for nine in ten of them. A balance buffer adds 25 to 28 ps to a
+few registers, about the window's width, so an early register that is given
+one can land a few ps past the window's late edge. A register moves to another leaf only where no clock gate lies
 between that leaf and the port. A gated register is shifted by moving its
 gate, which shifts the gate's other registers alike. The port registers are
 found by tracing the timed paths from the input ports and the fan-in of the

@@ -20,9 +20,9 @@ export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
 # Port registers are held within 20 ps of the registers' mean on the routed tree, less than half of the
 # sign-off bar of 5% of the period. On the estimated wires that is 9 ps before to 16 ps after the mean,
 # because routed arrivals of port registers came out up to 11 ps earlier against the mean than estimated
-# and up to 4 ps later (run 11, nine in ten of them). The window is wider than the delay of one balance
-# buffer (about 20 ps), so an early register that is given one does not overshoot it. A register or clock
-# gate moves only to a leaf within 30 um.
+# and up to 4 ps later (run 11, nine in ten of them). A balance buffer adds 25 to 28 ps to a few registers,
+# about the window's width, so a register held back by one can land a few ps past its late edge. A
+# register or clock gate moves only to a leaf within 30 um.
 export CLOCK_PORT_EARLY_PS = 9
 export CLOCK_PORT_LATE_PS = 16
 export CLOCK_PORT_REACH_UM = 30
