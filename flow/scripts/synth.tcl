@@ -2,6 +2,12 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# unpacked arrays to registers, one word per entry
+# memory_map names each word's flops after the array and its index (entry_count[4]), as the RTL comparison
+# does. Left to synth, the miss entries' arrays are first widened to two words of eight entries, whose flops
+# (entry_count[0][100]) pair with no RTL register. Read registers stay out of the arrays for the same reason.
+memory -nordff -nowiden m:* %m
+
 # units stay apart until mapped, so that their cells can be counted
 synth -run :fine {*}$::env(SYNTH_ARGS)
 foreach module [tee -q -s result.string select -list-mod mrt_*] {
