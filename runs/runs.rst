@@ -130,3 +130,6 @@ the measurement.
      - 0 router violations, DRC pass
      - 6,319 synthesized, 7,902 final
      - :doc:`first_full_pass_run11`
+
+Changes tried on a few stages without a full run are recorded apart:
+:doc:`register_names`.
