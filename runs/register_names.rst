@@ -110,10 +110,13 @@ stitch put all 8,859 scan flops on the 16 chains.
 
 Synthesis gives 422 more cells (0.8%) and 28 um2 more area. Only the miss
 entries' flops were renamed, yet units without arrays changed by up to 242
-cells (u_l2). The likely cause is that the new cells shift yosys's generated
-names, and with them the order in which ABC sees the same logic. The 70
-clock gates drive 6,814 registers, with the same counts gate for gate as in
-run 11.
+cells (u_l2). The new cells shift yosys's generated names, and with them the
+order in which ABC sees the same logic. A probe synthesis ran the memory pass
+on a saved copy and restored the design, so that only the names moved. It
+gave exactly the new counts of u_l1, u_l2 and u_split and 50,296 cells in
+all, so mapping the arrays word by word costs about 320 cells, 297 of them
+in u_miss. The 70 clock gates drive 6,814 registers, with the same counts
+gate for gate as in run 11.
 
 .. list-table::
    :header-rows: 1
