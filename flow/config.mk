@@ -52,8 +52,9 @@ export MACRO_PLACEMENT_TCL = flow/scripts/keep_macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = flow/scripts/pdn.tcl
-# M9 straps are centred at x = 25 um + 50 k um of the die for VDD and 25 um east of those for VSS, under the bumps
-export PDN_M9_OFFSET = 23.92
+# The bump columns stand at x = 20.987 + 50 k um for VDD and 25 um east of those for VSS, symmetric about the
+# die, and the first M9 strap is a VDD strap three M9 pitches west of the first column.
+export PDN_M9_OFFSET = 3.239
 export REMOVE_ABC_BUFFERS = 0
 export TIE_SEPARATION = 5
 

@@ -309,24 +309,38 @@ set configuration [read $channel]
 close $channel
 foreach net_name {VDD VSS} {
   set points {}
-  if {[regexp -line "^sources\\.$net_name\\s*=\\s*(.*)$" $configuration -> list]} {
+  set pattern [string map [list NET $net_name] {(?:^|\n)sources\.NET\s*=\s*\[((?:\s*\[[^\]]*\]\s*,?)*)\s*\]}]
+  if {[regexp $pattern $configuration -> list]} {
     set points [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\]} $list]
+  }
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        dict lappend straps [[$wire getTechLayer] getName] [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
   }
   set off {}
   set count 0
   foreach {match layer x y} $points {
     incr count
     set on 0
-    foreach swire [[$block findNet $net_name] getSWires] {
-      foreach wire [$swire getWires] {
-        if {![$wire isVia] && [[$wire getTechLayer] getName] eq $layer
-            && [$wire xMin] <= $x * $dbu && [$wire xMax] >= $x * $dbu && [$wire yMin] <= $y * $dbu && [$wire yMax] >= $y * $dbu} {
-          set on 1
-        }
+    set x [expr {round($x * $dbu)}]
+    set y [expr {round($y * $dbu)}]
+    set boxes {}
+    if {[dict exists $straps $layer]} {
+      set boxes [dict get $straps $layer]
+    }
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x1 <= $x && $x <= $x2 && $y1 <= $y && $y <= $y2} {
+        set on 1
+        break
       }
     }
     if {!$on} {
-      lappend off "$x,$y"
+      lappend off "[um $x],[um $y]"
     }
   }
   result sources [expr {$count > 0 && ![llength $off]}] "$net_name: $count feed points, [llength $off] off its straps [lrange $off 0 4]"
