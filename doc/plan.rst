@@ -577,6 +577,14 @@ the port budgets count from the mean clock arrival.
 Power grid
 ----------
 
+The grid is fed from a bump array above the block. Each rail has a bump every
+50 um in both directions, and the columns of the two rails alternate 25 um
+apart. The columns stand at x = 20.987 + 50 k um for VDD (five columns) and
+25 um east of those for VSS (four), in rows at y = 25.87, 75.87 and
+125.87 um, so that each rail's bumps are symmetric about the die. Every bump
+is a 16 um pad on M9, and the IR analysis feeds it at five points along each
+of the three M9 straps of its net under the pad.
+
 .. list-table::
    :header-rows: 1
 
@@ -591,13 +599,158 @@ Power grid
    * - M8, M9
      - top mesh, power only
 
-Signals are routed on M2 to M7. For the IR analysis each rail is fed at M9
-points on a modeled bump array of 50 um pitch for that rail. The macros draw
-1.5 mW for each 256x128 and 64x256 macro and 0.5 mW for each smaller one,
-15 mW in all. The static IR drop may be at most 3% of the supply on each rail
-(21 mV at the typical corner's 0.70 V). In a hierarchy the levels' drops add,
-so this limit would be shared out between them. This block is flat and has
-the whole 3%.
+Signals are routed on M2 to M7. The static IR drop may be at most 3% of the
+supply on each rail, 21 mV at the 0.70 V of the typical corner at which the
+drop is judged. In a hierarchy the levels' drops add, so this limit would be
+shared out between them. This block is flat and has the whole 3%.
+
+The grid is sized for 76.3 mW, the power of the first full pass at the
+typical corner, which is 109 mA on each rail. Each macro draws its Liberty
+power (3.1 mW, 6.1 mW for a register file) and on top of it 1.5 mW for each
+256x128 and 64x256 macro and 0.5 mW for each smaller one, 64.2 mW in all. The
+standard cells draw the other 12.1 mW. The current is therefore concentrated
+in the macros, the densest being the L1 tag macros (5.1 mA each on 88 um2)
+and the merge register files (9.4 mA each on 281 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget (mV)
+   * - bump, pad and V9 (not in the analysis, which holds the pads ideal)
+     - 2
+   * - M9 and M8 mesh
+     - 8
+   * - M7 to M5 with their via stacks, at the worst macro
+     - 5
+   * - M2 and M1 rails
+     - 1
+   * - margin
+     - 5
+
+The bump path and the margin lie outside the analysis, so the analysis may
+read at most 14 mV (2.0%) on each rail.
+
+Sheet resistances are those of the extraction rules that the IR analysis
+uses, 0.401 ohm a square on M7 to M9, 0.38 on M6 and 0.463 on M5, with 6.3 to
+17.2 ohm a cut from V8 down to V1. For a layer whose straps of one net fill a
+share f of its width, a load of current density J drawn over a distance L to
+the feed gives a drop of J R L² / 2f, with R the sheet resistance. The
+average density is 3.0 uA/um2, and twice that in the east, which holds the
+merge macros and an L1 data macro.
+
+The mesh carries current from the pads along M9 in y and along M8 in x. The
+VSS columns end 46 um from the east and west edges, so M8 carries the east
+strip's current 38 um to the pad's edge. At 6 uA/um2 that is 1.7 mV / f, and
+M8 is filled to a third for each rail, the most the kit allows with straps
+at its 2 um maximum width and 1 um wide-metal spacing. M9 carries at most
+17 um from a pad's edge to the middle between rows, 0.35 mV / f, so its
+share of 0.31 leaves the rest of the mesh budget to the spreading under the
+pads. The M9 straps of each rail repeat every 5.556 um, a ninth of the bump
+pitch, and alternate with those of the other rail, so that every bump sits on
+a strap of its own net.
+
+Below the mesh the current of a macro climbs through its V4 to V7 arrays and
+runs along M6 and M7 to the nearest crossing of the layer above. M7 carries
+little signal wiring, so its straps stand every 5.4 um for each rail. The tag
+and merge macros have their own M5 to M7 straps at twice to three times the
+core's density, which gives them at least four times the V5 to V7 arrays of
+the first full pass (a table below). By the same figures this path comes to
+about 4.5 mV at the L1 tags. The rails run at most 1.08 um to a via stack
+every 2.16 um and drop well under 1 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch for each rail (um)
+     - Share of the layer, both rails
+     - First full pass
+   * - M1, M2
+     - 0.018
+     - 1.08, on the row edges
+     - rails
+     - same
+   * - M5
+     - 0.12
+     - 2.16 (1.08 over tag and merge macros)
+     - 11% (22%)
+     - 11%
+   * - M6
+     - 0.288
+     - 4.32 (2.16)
+     - 13% (27%)
+     - 13%
+   * - M7
+     - 0.544
+     - 5.4 (2.88)
+     - 20% (38%)
+     - 10%, at 10.8 um
+   * - M8
+     - 2.0
+     - 6.0
+     - 67%
+     - 15%, 1.6 um at 21.6 um
+   * - M9
+     - 1.7
+     - 5.556
+     - 61%
+     - 6%, 1.6 um at 50 um
+
+The tag and merge macros' straps end at their halo and join the M8 mesh
+directly. The other macros are met by the core's M5 straps, which cross their
+M4 supply pins. The counts below are for VSS over each macro's outline (VDD
+is alike).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Current (mA)
+     - M5 straps
+     - V5 arrays
+     - M7 straps
+     - V6 arrays
+     - V7 arrays
+   * - fakeram_256x128
+     - 6.6
+     - 8 (8)
+     - 152 (152)
+     - 3 (1 to 2)
+     - 57 (19 to 38)
+     - 42 (4 to 8)
+   * - fakeram7_64x256
+     - 6.6
+     - 16 (16)
+     - 176 (176)
+     - 6 to 7 (3 to 4)
+     - 66 to 77 (33 to 44)
+     - 48 to 56 (9 to 12)
+   * - fakeram7_64x28 (L1 tag)
+     - 5.1
+     - 14 (7)
+     - 28 to 42 (7 to 14)
+     - 5 (2)
+     - 10 to 15 (2 to 4)
+     - 5 to 10 (0 to 2)
+   * - fakeram7_256x32 (L2 tag)
+     - 5.1
+     - 8 (4)
+     - 160 (40)
+     - 3 (1)
+     - 60 (10)
+     - 21 (2)
+   * - fakeregfile_128x64 (merge)
+     - 9.4
+     - 8 (4)
+     - 128 (32)
+     - 3 (0 to 1)
+     - 48 (0 to 8)
+     - 18 (0 to 1)
+
+Figures in parentheses are those of the first full pass, whose grid left the
+east merge macro on a single M7 strap and one M7 to M8 crossing.
 
 Flow set-up
 -----------
