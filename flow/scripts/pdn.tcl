@@ -4,9 +4,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails, cell straps on M5 and M6, M7, and the M8 and M9 mesh
-# M8 and M9 carry only power, so their straps fill two thirds of the layer at the kit's 2 um maximum width and
-# 1 um spacing. The M9 rails alternate at a ninth of the 50 um bump pitch, so that each bump sits on a strap
-# of its own net, with one more on either side under its pad.
+# M8 and M9 carry only power, so their straps fill about two thirds of each layer, at or near the kit's 2 um
+# maximum width and 1 um wide-metal spacing. Each rail's M9 straps repeat at a ninth of the 50 um bump pitch,
+# so that every bump sits on a strap of its own net, with one more on either side under its pad.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
