@@ -69,7 +69,7 @@ $(ROUTE_STAMP): $(CTS_STAMP) $(FLOW_WORK)/route.hash
 
 OPENROAD_CHECK = taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan place cts route finish eco final ci-flow early flow-checks floorplan-check place-report \
+.PHONY: synth floorplan place cts route finish eco final feed-points ci-flow early flow-checks floorplan-check place-report \
   clock-check cell-check route-picture signoff
 
 synth: $(FLOW_STAMP)
@@ -114,6 +114,10 @@ floorplan-check: place
 	  grep -q "^FAIL $$item " $$log || { echo "fault $$fault did not fail $$item"; exit 1; }; \
 	  echo "fault $$fault: $$(grep -m1 "^FAIL $$item " $$log)"; \
 	done
+
+# the feed points of the modeled bumps for signoff/mrt_setup.toml, from the floorplan's M9 straps
+feed-points: floorplan
+	FEED_DB=$(FLOW_RESULTS)/2_floorplan.odb $(OPENROAD_CHECK) scripts/feed_points.tcl | sed -n '/^sources/,/^]/p'
 
 # setup by path class at the slow corner, and a picture of the placed design
 place-report: place

@@ -73,7 +73,8 @@ reason = "held stable while the request or reply level that qualifies them is in
 
 # bumps of each rail on a 50 um grid, VDD at x = 20.987 + 50 k um and VSS 25 um east of it, in rows at
 # y = 25.87 + 50 k um, symmetric about the die
-# Each bump is a 16 um pad over three M9 straps of its net, fed at five points along each strap.
+# Each bump is a 16 um pad over three M9 straps of its net, fed at five points along each strap. The two
+# source tables are generated from the floorplan's straps by make feed-points (scripts/feed_points.tcl).
 [power]
 sources.VDD = [
   ["M9", 15.431, 19.87], ["M9", 15.431, 22.87], ["M9", 15.431, 25.87], ["M9", 15.431, 28.87], ["M9", 15.431, 31.87], ["M9", 20.987, 19.87], ["M9", 20.987, 22.87], ["M9", 20.987, 25.87], ["M9", 20.987, 28.87], ["M9", 20.987, 31.87], ["M9", 26.543, 19.87], ["M9", 26.543, 22.87], ["M9", 26.543, 25.87], ["M9", 26.543, 28.87], ["M9", 26.543, 31.87],
