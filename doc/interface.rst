@@ -286,8 +286,8 @@ seg_ready and cpl_ready are high and the DMA engine answers at once. That
 line is not fetched again before the requests that waited on it have read
 it, even while the translation path is stalled. The block holds fetch_rsp_ready high outside reset
 except in the cycle after each accepted response and, when the response's
-line is written into the caches, in the cycle after that (at most two cycles
-per response).
+line is written into the caches, in the two cycles after that (at most three
+cycles per response).
 
 A response whose identifier has no fetch in flight is accepted, dropped, and
 sets STATUS.stale_fetch. This happens after a core reset, if the host

@@ -319,7 +319,7 @@ replay enters the splitter ahead of new requests. A fill never replaces the
 way that holds a line that a waiting replay has still to read. If both ways
 of the set are held, a fetched line is written to L2 only and its entries
 look it up again, and a line coming from L2 waits. This protects the replay
-without stalling fetch_rsp_ready for longer than the two cycles of a fill,
+without stalling fetch_rsp_ready for longer than the three cycles of a fill,
 even while the segment port is stalled. A replayed request that misses
 again keeps its entry. If a fill of the same line lands between an entry's
 L2 read and its decision, the entry repeats the lookup, because it would
@@ -339,13 +339,17 @@ before the request has left the port.
 
 A fetch response is taken into the response register on the accepting edge
 with no decode in front of it. In the next cycle its ID is looked up in the
-entries, together with the index and line that the fill needs. A live
-response is then written into L2 and L1, and a stale one only sets the
-status bit. fetch_rsp_ready is a register. It falls on every accepting edge
-and stays low for one more cycle while a live line is written, so the
-response register holds the line until the write and a response is never
-lost. During a core reset fetch_rsp_ready is low, and a response in the first
-cycle after the reset finds every entry free and is dropped as stale.
+entries, together with the index and line that the fill needs, and the L2
+set of the line is formed. In the cycle after that, L2 chooses the way to
+fill from the registered set, and in the third cycle a live response is
+written into L2 and L1. A stale one only sets the status bit. The lookup and
+the way choice each have a cycle, because the way choice reads the valid and
+LRU flops of all 256 sets. fetch_rsp_ready is a register. It falls on every
+accepting edge and stays low for two more cycles while a live line is chosen
+a way and written, so the response register holds the line until the write
+and a response is never lost. During a core reset fetch_rsp_ready is low, and
+a response in the first cycle after the reset finds every entry free and is
+dropped as stale.
 
 The queue does not change the drain or the reset. A request whose fetch
 waits in the queue keeps its tag open, so a descriptor write or invalidate
@@ -356,10 +360,9 @@ be answered.
 Without contention a miss takes the figures below, in core_clk edges counted
 from the accepting edge to the edge after which the valid is first high. They
 are the smallest seen over every fetch of the bench's protocol, miss_storm,
-replays and random (seed 1) runs. The registered boundary does not lengthen
-them, because the ID lookup shares its cycle with the lookup of the fill's
-index and line, and the queue is loaded on the edge that loaded the port
-register before it.
+replays and random (seed 1) runs. The registered request port does not
+lengthen the first, because the queue is loaded on the edge that loaded the
+port register before it. The way choice adds one edge to the second.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +375,7 @@ register before it.
      - 14
    * - fetch response accepted (fetch_rsp_valid and fetch_rsp_ready)
      - seg_valid of the request's first replayed segment
-     - 9
+     - 10
 
 A miss never waits for an entry. This is guaranteed by an admission credit,
 checked where a new request enters the splitter. A new request enters only
@@ -1151,8 +1154,8 @@ failing case behind each.
 Changes after the RTL freeze
 ----------------------------
 
-One change was made to the frozen RTL, and it is included in the sections
-above.
+Two changes were made to the frozen RTL, and they are included in the
+sections above.
 
 .. list-table::
    :header-rows: 1
@@ -1171,9 +1174,18 @@ above.
        and after the 27 ps uncertainty, 5% on-chip variation and
        clock-to-q little more than 300 ps is left inside the block.
      - Miss tracking
+   * - The L2 way of a fetched line is chosen in a cycle of its own, after
+       the lookup of the filling entry, so a live response is written one
+       cycle later and fetch_rsp_ready stays low one cycle longer.
+     - With the first change, the lookup of the entry by the response ID and
+       the way choice over 256 sets, in one cycle, were the only failing path
+       of the next run at global route (run 12a, -46.8 ps from response_id
+       to the L2 fill way). Every other path had 21.9 ps of slack or more.
+     - Miss tracking
 
-The miss latency given in Miss tracking is the same before and after the
-change. On the synthesized netlists, without wires and with ideal clocks,
+The first change leaves the miss latency given in Miss tracking as it was,
+and the second adds one edge from the fetch response to the first replayed
+segment. On the synthesized netlists, without wires and with ideal clocks,
 the paths from the fetch ports are these.
 
 .. list-table::

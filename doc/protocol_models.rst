@@ -154,7 +154,7 @@ Miss protocol decisions
   has passed the tag compare.
 * A fill does not write an L1 set that is reserved for another entry's replay.
   The response is still written into L2 and accepted, because fetch_rsp_ready
-  may be low for at most two cycles per response. The entries that the fill
+  may be low for at most three cycles per response. The entries that the fill
   served are told to retry, and they ask L2 again once the set is no longer
   reserved. The same applies to a line that comes from an L2 hit.
 * A reservation ends when the first segment of the replay reads L1, whether it
