@@ -10,12 +10,14 @@ UTILIZATION_MIN_PCT = 54
 UTILIZATION_MAX_PCT = 70
 
 # margins in use: synthesis maps for a shorter period, and later stages repair to a slack margin
+# A stage without a margin of its own (PLACE_SLACK_MARGIN and so on) repairs to SETUP_SLACK_MARGIN.
+config_margin = $(or $(shell sed -n 's/^export $(1) = *//p' flow/config.mk),$(STAGE_MARGIN_PS))
 SYNTH_MARGIN_PS := $(shell expr 909 - $$(sed -n 's/^export ABC_CLOCK_PERIOD_IN_PS = *//p' flow/config.mk))
 STAGE_MARGIN_PS := $(shell sed -n 's/^export SETUP_SLACK_MARGIN = *//p' flow/config.mk)
-DRIFT_STAGES = synth:1_synth:$(SYNTH_MARGIN_PS) place:3_place:$(STAGE_MARGIN_PS) cts:4_cts:$(STAGE_MARGIN_PS) \
-  grt:5_1_grt:$(STAGE_MARGIN_PS)
+DRIFT_STAGES = synth:1_synth:$(SYNTH_MARGIN_PS) place:3_place:$(call config_margin,PLACE_SLACK_MARGIN) \
+  cts:4_cts:$(call config_margin,CTS_SLACK_MARGIN) grt:5_1_grt:$(call config_margin,GRT_SLACK_MARGIN)
 
-.PHONY: measure rc-table stage-drift route-correlation utilization-check
+.PHONY: measure rc-table stage-drift drift-classes route-correlation utilization-check
 
 measure: stage-drift route-correlation utilization-check
 
@@ -31,6 +33,7 @@ stage-drift:
 	mkdir -p $(OWN_LOGS)
 	MEASURE_STAGE=final MEASURE_DB=$(MEASURE_RESULTS)/6_final.odb MEASURE_SDC=$(MEASURE_SDC) \
 	  DRIFT_REFERENCE=$(OWN_LOGS)/drift_endpoints.txt DRIFT_ENDPOINTS=$(DRIFT_ENDPOINTS) \
+	  DRIFT_PATHS=$(OWN_LOGS)/drift_paths_final.json \
 	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/stage_drift.tcl RUN_LOG_NAME_STEM=drift_final \
 	  > $(OWN_LOGS)/drift_final.log 2>&1 || { tail -20 $(OWN_LOGS)/drift_final.log; exit 1; }
 	grep "^final:" $(OWN_LOGS)/drift_final.log
@@ -40,6 +43,7 @@ stage-drift:
 	  log=$(OWN_LOGS)/drift_$$stage.log; \
 	  MEASURE_STAGE=$$stage MEASURE_DB=$(MEASURE_RESULTS)/$$database.odb MEASURE_SDC=$(MEASURE_SDC) \
 	    DRIFT_REFERENCE=$(OWN_LOGS)/drift_endpoints.txt DRIFT_MARGIN_PS=$$margin \
+	    DRIFT_PATHS=$(OWN_LOGS)/drift_paths_$$stage.json \
 	    $(MEASURE_ORFS) run RUN_SCRIPT=scripts/stage_drift.tcl RUN_LOG_NAME_STEM=drift_$$stage > $$log 2>&1; \
 	  grep "^$$stage:" $$log; \
 	  scripts/judge.sh $$log signoff/pending || status=1; \
@@ -52,6 +56,13 @@ stage-drift:
 	  echo "stage drift check passed a synthesis margin of -1000 ps"; exit 1; \
 	fi
 	grep -m1 "^FAIL stage_drift:synth " $(OWN_LOGS)/drift_fault.log
+
+# the drift of synthesis and placement split into classes, from the paths stage-drift wrote
+drift-classes:
+	for stage in synth place cts grt; do \
+	  $(PYTHON_EXE) scripts/drift_classes.py $(OWN_LOGS)/drift_paths_$$stage.json $(OWN_LOGS)/drift_paths_final.json \
+	    $$stage || exit 1; \
+	done
 
 route-correlation:
 	test -f $(MEASURE_RESULTS)/6_final.odb

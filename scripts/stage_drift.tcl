@@ -11,6 +11,26 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
 }
 set ranked [lsort -real -index 1 [lmap {name slack} $slacks { list $name $slack }]]
 
+# worst path of each reference endpoint, pin by pin, for the drift classes
+proc write_paths {reference file} {
+  set pins {}
+  set stream [open $reference]
+  while {[gets $stream row] >= 0} {
+    set name [lindex $row 0]
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin]} {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  suppress_message STA 1010
+  report_checks -path_delay max -corner slow -to $pins -group_path_count [llength $pins] -endpoint_path_count 1 \
+    -format json > $file
+}
+
 # The routed, extracted result writes its worst endpoints for the stages to be held against.
 set reference $::env(DRIFT_REFERENCE)
 if {$stage eq "final"} {
@@ -19,10 +39,17 @@ if {$stage eq "final"} {
     puts $stream $row
   }
   close $stream
+  if {[env_var_exists_and_non_empty DRIFT_PATHS]} {
+    write_paths $reference $::env(DRIFT_PATHS)
+  }
   puts [format "final: %d endpoints, worst %.1f ps, %d written to %s" [llength $ranked] [lindex $ranked 0 1] \
     [expr {min([llength $ranked], $::env(DRIFT_ENDPOINTS))}] $reference]
   puts "checked stage drift: 0 failed"
   exit
+}
+
+if {[env_var_exists_and_non_empty DRIFT_PATHS]} {
+  write_paths $reference $::env(DRIFT_PATHS)
 }
 
 # drift is the stage's slack less the routed one, positive where the stage was optimistic
