@@ -23,8 +23,18 @@ measure: stage-drift route-correlation utilization-check
 
 rc-table:
 	test -f $(MEASURE_RESULTS)/6_final.odb
-	RC_DB=$(MEASURE_RESULTS)/6_final.odb RC_TABLE=flow/rc_table.tcl \
+	test -f $(MEASURE_RESULTS)/5_1_grt.odb
+	mkdir -p $(OWN_LOGS)
+	RC_DB=$(MEASURE_RESULTS)/5_1_grt.odb RC_GRT_VIEW_OUT=$(OWN_LOGS)/rc_grt_view.txt \
+	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/rc_table.tcl RUN_LOG_NAME_STEM=rc_table_grt
+	RC_DB=$(MEASURE_RESULTS)/6_final.odb RC_GRT_VIEW=$(OWN_LOGS)/rc_grt_view.txt RC_TABLE=flow/rc_table.tcl \
 	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/rc_table.tcl RUN_LOG_NAME_STEM=rc_table
+	@echo "a database without detailed routes must fail"
+	if RC_DB=$(MEASURE_RESULTS)/5_1_grt.odb RC_TABLE=$(OWN_LOGS)/rc_table_fault.tcl \
+	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/rc_table.tcl RUN_LOG_NAME_STEM=rc_table_fault > $(OWN_LOGS)/rc_table_fault.log 2>&1; then \
+	  echo "rc table fitted to a database without detailed routes"; exit 1; \
+	fi
+	grep -m1 "holds no detailed routes" $(OWN_LOGS)/rc_table_fault.log
 
 stage-drift:
 	for database in 6_final $(foreach entry,$(DRIFT_STAGES),$(word 2,$(subst :, ,$(entry)))); do \

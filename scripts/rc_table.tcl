@@ -10,12 +10,86 @@ set tech [ord::get_db_tech]
 set metals {M1 M2 M3 M4 M5 M6 M7}
 set vias {V1 V2 V3 V4 V5 V6 V7 V8}
 
+# The global router's view of each net, from a database with global routes: the length per metal as the
+# estimate builds it, with the wires from the pins to the grid, and the resistance of the vias it lays. Each
+# length is read as the capacitance of a table that gives one layer 1 fF/um and the others nothing.
+if {[env_var_exists_and_non_empty RC_GRT_VIEW_OUT]} {
+  if {![grt::have_routes]} {
+    error "$::env(RC_DB) holds no global routes"
+  }
+  set nets [lmap net [get_nets *] {
+    expr {[[sta::sta_to_db_net $net] getSigType] in {SIGNAL CLOCK} ? $net : [continue]}
+  }]
+  set lengths {}
+  foreach layer $metals {
+    foreach metal $metals {
+      set_layer_rc -layer $metal -resistance 1e-10 -capacitance [expr {$metal eq $layer ? 1.0 : 1e-10}]
+    }
+    estimate_parasitics -global_routing
+    foreach net $nets {
+      dict lappend lengths [get_full_name $net] [expr {[$net wire_capacitance [sta::cmd_scene] max] * 1e15}]
+    }
+  }
+
+  # via resistance alone, summed from the estimate's own networks
+  foreach metal $metals {
+    set_layer_rc -layer $metal -resistance 1e-10 -capacitance 1e-10
+  }
+  set spef [exec mktemp --suffix .spef]
+  estimate_parasitics -global_routing -spef_file $spef
+  set stream [open $spef]
+  set section ""
+  set scale 1.0
+  set via_resistance {}
+  while {[gets $stream line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields 0] eq "*R_UNIT"} {
+      set scale [expr {[lindex $fields 1] * ([lindex $fields 2] eq "KOHM" ? 1e3 : 1.0)}]
+    } elseif {[lindex $fields 0] eq "*D_NET"} {
+      set name [string map {\\ {}} [lindex $fields 1]]
+      dict set via_resistance $name 0.0
+    } elseif {[string match {\**} [lindex $fields 0]]} {
+      set section [lindex $fields 0]
+    } elseif {$section eq "*RES" && [llength $fields] == 4} {
+      dict set via_resistance $name [expr {[dict get $via_resistance $name] + $scale * [lindex $fields 3]}]
+    }
+  }
+  close $stream
+  file delete $spef
+
+  set stream [open $::env(RC_GRT_VIEW_OUT) w]
+  set written 0
+  dict for {name values} $lengths {
+    if {[dict exists $via_resistance $name]} {
+      puts $stream [list $name $values [dict get $via_resistance $name]]
+      incr written
+    }
+  }
+  close $stream
+  if {!$written} {
+    error "no global route estimated"
+  }
+  puts "global route view of $written nets written to $::env(RC_GRT_VIEW_OUT)"
+  exit
+}
+
 # table in use, kohm/um and fF/um as reported
 with_output_to_variable report { report_layer_rc }
 foreach line [split $report \n] {
   if {[regexp {^\s*(M\d)\s*\|\s*(\S+)\s*\|\s*(\S+)} $line -> layer resistance capacitance]} {
     dict set in_use $layer [list [expr {$resistance * 1e3}] [expr {$capacitance * 1e-15}]]
   }
+}
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {!$routed} {
+  error "$::env(RC_DB) holds no detailed routes"
 }
 
 # extraction, read back so that the timer holds each net's network
@@ -49,9 +123,12 @@ foreach net [get_nets *] {
     set via_resistance [expr {$via_resistance + $cuts * [[$tech findLayer $layer] getResistance]}]
   }
   lappend nets [list [string tolower [$db_net getSigType]] $metal_lengths $via_resistance \
-    [rsz::sum_parasitic_network_resist $net] [$net wire_capacitance [sta::cmd_scene] max]]
+    [rsz::sum_parasitic_network_resist $net] [$net wire_capacitance [sta::cmd_scene] max] [get_full_name $net]]
 }
 puts "nets [llength $nets] routed"
+if {![llength $nets]} {
+  error "$::env(RC_DB) holds no routed signal net"
+}
 
 # least squares without intercept, by the normal equations
 proc solve {matrix vector} {
@@ -152,8 +229,34 @@ foreach layer $metals length $total_lengths {
     puts "$layer under 0.5% of the routed length, values in use kept"
   }
 }
-set resistance [fit_layers $nets resistance $fixed_resistance]
+set routed_resistance [fit_layers $nets resistance $fixed_resistance]
 set capacitance [fit_layers $nets capacitance $fixed_capacitance]
+
+# The global router lays fewer vias than the detailed router and runs its pins to the grid on M2, so the
+# table's metal resistance is fitted to the extracted resistance on the global router's own lengths, less
+# the vias it lays. Capacitance keeps the fit to the routed lengths, which carry no via term.
+set resistance $routed_resistance
+set grt_nets {}
+if {[env_var_exists_and_non_empty RC_GRT_VIEW]} {
+  set view {}
+  set stream [open $::env(RC_GRT_VIEW)]
+  while {[gets $stream row] >= 0} {
+    dict set view [lindex $row 0] [lrange $row 1 2]
+  }
+  close $stream
+  foreach net $nets {
+    lassign $net type lengths via_resistance extracted_resistance extracted_capacitance name
+    if {[dict exists $view $name]} {
+      lassign [dict get $view $name] grt_lengths grt_via_resistance
+      lappend grt_nets [list $type $grt_lengths $grt_via_resistance $extracted_resistance $extracted_capacitance $name]
+    }
+  }
+  puts "nets [llength $grt_nets] with a global route"
+  if {[llength $grt_nets] < [llength $nets] / 2} {
+    error "$::env(RC_GRT_VIEW) covers [llength $grt_nets] of [llength $nets] routed nets"
+  }
+  set resistance [fit_layers $grt_nets resistance $fixed_resistance]
+}
 
 # one value for all layers, by net type, for the placement estimate
 proc fit_wire {nets type} {
@@ -198,12 +301,60 @@ proc net_error {nets table quantity} {
 set old_resistance [dict map {layer values} $in_use { lindex $values 0 }]
 set old_capacitance [dict map {layer values} $in_use { lindex $values 1 }]
 puts [format "median net error against extraction: R %.1f%% in use, %.1f%% fit; C %.1f%% in use, %.1f%% fit" \
-  [net_error $nets $old_resistance resistance] [net_error $nets $resistance resistance] \
+  [net_error $nets $old_resistance resistance] [net_error $nets $routed_resistance resistance] \
   [net_error $nets $old_capacitance capacitance] [net_error $nets $capacitance capacitance]]
+if {[llength $grt_nets]} {
+  puts [format "median net error on the global route: R %.1f%% in use, %.1f%% routed fit, %.1f%% table; C %.1f%% in use, %.1f%% table" \
+    [net_error $grt_nets $old_resistance resistance] [net_error $grt_nets $routed_resistance resistance] \
+    [net_error $grt_nets $resistance resistance] [net_error $grt_nets $old_capacitance capacitance] \
+    [net_error $grt_nets $capacitance capacitance]]
+}
+
+# error by layer, on nets with nine tenths of at least 2 um of wire on that layer, as median and 10% to 90%
+proc layer_errors {nets table quantity layer} {
+  upvar metals metals
+  set position [lsearch $metals $layer]
+  set errors {}
+  foreach net $nets {
+    lassign $net type lengths via_resistance resistance capacitance
+    set total [tcl::mathop::+ {*}$lengths]
+    if {$total < 2.0 || [lindex $lengths $position] < 0.9 * $total} {
+      continue
+    }
+    set extracted [expr {$quantity eq "resistance" ? $resistance : $capacitance}]
+    set estimate [expr {$quantity eq "resistance" ? $via_resistance : 0.0}]
+    foreach length $lengths value [lmap metal $metals { dict get $table $metal }] {
+      set estimate [expr {$estimate + $length * $value}]
+    }
+    lappend errors [expr {100.0 * ($estimate - $extracted) / $extracted}]
+  }
+  set count [llength $errors]
+  if {$count < 10} {
+    return [format "%5d nets" $count]
+  }
+  set errors [lsort -real $errors]
+  return [format "%5d nets %+6.1f%% (%+6.1f%% to %+6.1f%%)" $count [lindex $errors [expr {$count / 2}]] \
+    [lindex $errors [expr {$count / 10}]] [lindex $errors [expr {$count * 9 / 10}]]]
+}
+foreach layer $metals {
+  puts "$layer R routed fit [layer_errors $nets $routed_resistance resistance $layer], C fit [layer_errors $nets $capacitance capacitance $layer]"
+}
+
+# error by net length, where the short nets set the median
+foreach {low high} {0 1 1 2 2 5 5 20 20 100 100 1e9} {
+  set selected [lmap net $nets { expr {[tcl::mathop::+ {*}[lindex $net 1]] >= $low && [tcl::mathop::+ {*}[lindex $net 1]] < $high ? $net : [continue]} }]
+  if {[llength $selected]} {
+    puts [format "nets of %g to %g um: %d, median C error %.1f%% in use, %.1f%% fit" $low $high [llength $selected] \
+      [net_error $selected $old_capacitance capacitance] [net_error $selected $capacitance capacitance]]
+  }
+}
 
 # the table, in the library's units
 set table [open $::env(RC_TABLE) w]
 puts $table "# fit by scripts/rc_table.tcl to the extraction of [file tail $::env(RC_DB)] ([llength $nets] nets)"
+if {[llength $grt_nets]} {
+  puts $table "# metal resistance fit on the global routes of [llength $grt_nets] of them, with their vias"
+}
 if {[llength $kept]} {
   puts $table "# [join [lsort -unique $kept] {, }] keep the earlier table's values, as too little wire was routed on them to fit"
 }
