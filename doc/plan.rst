@@ -609,62 +609,302 @@ the main flavour (flops, clock buffers and most logic). SLVT is used by
 timing repair only and may make up at most 32% of the instances. RVT is free
 for hold buffers.
 
-Before extraction, wires are timed with per-layer resistance and capacitance
-for M1 to M7 taken from the extraction rules. They are correlated against
-extraction on this block, and the median global-route path delay of the 200
-worst setup paths must lie within 5% of the extracted delay.
-
 Sign-off holds scan_en at 0 in func. In shift it times scan_en as an input
 with the shift budget, together with the scan paths and the clock gates'
 test enables. The flow reads the functional constraints with scan_en left
 free and its setup not timed, so that hold repair also covers the paths from
 scan_en.
 
-Each stage carries a setup margin equal to the drift measured from that
-stage to the extracted, routed result. Until the first full run measures
-them, the margins are these.
+Parasitics before extraction
+----------------------------
+
+Placement, the clock tree and global routing time their wires with a
+resistance and capacitance per micron for each of M1 to M7 and a resistance
+for each via layer. The table is fitted to the extraction of a routed
+database of this block by ``make rc-table`` and written to flow/rc_table.tcl,
+which the flow reads through LAYER_PARASITICS_FILE. The median global-route
+delay of the 200 worst setup paths must lie within 5% of their extracted
+delay (``make route-correlation``).
+
+Capacitance is fitted by least squares to each net's extracted wire
+capacitance, on the lengths the detailed router laid on each layer.
+Resistance is fitted to each net's extracted resistance on the lengths of
+the global route, less the resistance of the vias the global router lays.
+Half of the extracted resistance (50.7% in run 11) is in vias, and the
+global router lays fewer of them than the detailed router (0.69 of the via
+resistance on nets over 50 um). Its pins reach the grid on M2, which makes
+its M2 length 1.9 times the routed one, and it puts less wire on M4 (0.72).
+A table fitted to the routed lengths alone is right for the routed wire but
+leaves the global route short of resistance. M1 carries no routed wire, and
+its values are kept from the platform's table.
+
+The extracted capacitance of a net is the sum of its ground and coupling
+capacitors. The SPEF carries no pin capacitance (PIN_CAP NONE), and the
+timer's wire capacitance of each net equals its SPEF total. Coupling makes up
+57.5% of the capacitance in run 11, so a net's capacitance per micron
+depends on its neighbours, and no value per layer can follow it. This
+scatter sets the median error of the capacitance fit. The best table by
+least squares leaves 11.7% over all nets, a fit to the relative error
+leaves 11.8%, and a term per via layer adds nothing, since the extraction
+gives vias no capacitance. The short nets set the median: 44% of the nets
+are shorter than 1 um and carry 14.6% error, against 6.8% on nets longer
+than 100 um.
+
+The errors below are those of the fit to run 11 (6_final.odb), taken on
+nets with at least nine tenths of 2 um or more of wire on one layer, as the
+median and the range of the middle 80%. The resistance is that of the fit to
+the routed lengths, with every via cut counted.
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage
-     - Margin
-     - At 0.909 ns
-   * - synthesis
-     - 10%
-     - 91 ps
-   * - placement, clock tree, global route
-     - 5%
-     - 45 ps
+   * - Layer
+     - Nets
+     - Resistance error
+     - Capacitance error
+   * - M2
+     - 496
+     - +0.6% (-0.2% to +2.1%)
+     - -1.6% (-19.9% to +33.7%)
+   * - M3
+     - 1,771
+     - +0.4% (-0.2% to +1.1%)
+     - -4.3% (-17.9% to +33.7%)
+   * - M4
+     - 562
+     - +0.6% (-0.3% to +1.4%)
+     - +4.8% (-14.9% to +51.6%)
+   * - M5
+     - 247
+     - -0.4% (-1.1% to -0.2%)
+     - -8.1% (-25.9% to +39.1%)
+   * - M6
+     - 407
+     - -0.1% (-0.5% to 0.0%)
+     - +1.2% (-19.3% to +31.9%)
+   * - M7
+     - 5
+     - too few nets
+     - too few nets
 
-The first full pass (run 11) measured the drift of setup slack from each
-stage to the extracted, routed result, over its 1,000 worst endpoints. The
-margin covers the worst tenth of them.
+Over all 60,371 routed nets the median error is 0.9% for resistance and
+11.8% for capacitance, against 7.3% and 12.5% with the platform's table.
+
+The correlation was measured on run 11 (5_1_grt.odb against 6_final.odb
+with its extraction) with each table below. All tables but the last meet
+the 5% limit, and every one reads the global route faster than the
+extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Median difference
+     - Signed median
+   * - the platform's, with which run 11 was built
+     - 2.87%
+     - -2.77%
+   * - resistance and capacitance fitted to the routed lengths
+     - 4.09%
+     - -4.05%
+   * - flow/rc_table.tcl, resistance fitted to the global route
+     - 3.42%
+     - -3.39%
+   * - both fitted to the global route
+     - 5.69%
+     - -5.62%
+
+Most of the difference lies in the wires. The 200 extracted paths take
+553 ps on average, 75 ps of it in wires, and with the platform's table the
+global route gives them 15.4 ps less wire delay and 5.9 ps less cell delay.
+A better fit of each net's total resistance and capacitance does not close
+this, because the wire delay also depends on where the resistance lies
+along the net, which the totals do not fix. The difference was not split
+further. The platform's table correlates best because its
+higher metal resistance makes up for part of this, not because its values
+are closer. The block's own table is used, as it is fitted on this block,
+and the global-route margin is measured again with it.
+
+Stage margins
+-------------
+
+Timing repair at each stage works to a setup margin, which must cover the
+drift from that stage to the extracted, routed result. The drift of an
+endpoint is its setup slack at the stage less its slack in the extracted
+result, so it is positive where the stage is optimistic. It is taken over
+the 1,000 worst endpoints of the extracted result, at the slow corner with
+the functional constraints, and the margin a stage needs is the drift that
+nine endpoints in ten stay within (``make stage-drift``). Synthesis keeps its
+margin as the difference between the period and ABC's mapping period, and
+the later stages as the slack margin of their repair.
+
+Run 11 was built with the starting margins of 10% for synthesis (91 ps) and
+5% (45 ps) for the later stages, and measured this drift.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Median drift
-     - Margin measured
+     - Margin needed
+     - Margin in use
    * - synthesis
      - 67 ps
      - 392 ps (43%)
+     - 91 ps
    * - placement
      - 35 ps
      - 101 ps (11%)
+     - 45 ps
    * - clock tree
      - 22 ps
      - 74 ps (8%)
+     - 45 ps
    * - global route
      - 10 ps
      - 40 ps (4%)
+     - 45 ps
 
-Run 11 still used the starting margins, so the margins of synthesis,
-placement and the clock tree fall short of its drift. Synthesis has neither
-wires nor a clock tree, and its drift includes the clock insertion delay.
-The next run takes the measured margins. The per-layer table fitted to run
-11's extraction is kept in flow/rc_table.tcl and is used from the same run.
+Drift by class
+~~~~~~~~~~~~~~
+
+The drift of each endpoint is split along its worst path at the stage and
+in the extracted result (``make drift-classes`` after ``make stage-drift``).
+The built tree is the launch clock arrival less the capture arrival, net of
+the common-path pessimism removal, against the ideal clocks of the stage.
+Cells are sorted by name into the hold buffers and the repair buffers added
+after the stage (placement, rebuffering, slew and port buffers). Every other
+cell delay falls in the last class, which takes sizing and the change of
+load and slew. The classes add up to the drift of each endpoint within
+1.1 ps. The figures are means in ps over the endpoints of run 11, for all of
+them and for the worst tenth that sets the margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Synthesis, all
+     - Synthesis, worst tenth
+     - Placement, all
+     - Placement, worst tenth
+   * - built tree against ideal clocks
+     - 62.7
+     - 23.6
+     - 47.3
+     - 67.9
+   * - setup time of the capturing cell
+     - 9.8
+     - 0.9
+     - -2.9
+     - -0.8
+   * - clock to output of the launching cell
+     - -71.5
+     - 26.6
+     - 1.0
+     - -11.9
+   * - wire delay
+     - 85.8
+     - 87.8
+     - 16.6
+     - 21.1
+   * - repair buffers
+     - 192.4
+     - 395.6
+     - -7.0
+     - -8.8
+   * - hold buffers
+     - 12.7
+     - 4.1
+     - 12.3
+     - 47.2
+   * - other cells
+     - -239.4
+     - -118.9
+     - -23.0
+     - -2.5
+   * - drift
+     - 52.5
+     - 419.7
+     - 44.4
+     - 112.2
+
+Synthesis is timed on 966 of the 1,000 endpoints (the others are cells that
+placement adds), and its worst tenth holds 97 of them. Of these, 90 are the
+write-data inputs of the L1 data macros, fed from the miss entries' fetch
+data. The path crosses the die, and the placement stage repairs it with
+about five buffers (483 on the 97 paths), which with the wire cost
+480 ps that synthesis cannot see. Repair in turn speeds up the cells
+(119 ps). Over all endpoints synthesis is pessimistic on its unbuffered
+nets of high fanout, which shows as the large negative share of the other
+cells, so it hides part of the optimism elsewhere.
+
+The scan flops, swapped in after synthesis, raise the setup time by 9.8 ps
+on average and by 0.9 ps in the worst tenth, whose endpoints are mostly
+macro pins. The macros' 10% derate is applied at every stage by the same
+constraints, so it adds no drift of its own. No endpoint of either worst
+tenth is launched by a macro.
+
+At placement, 94 of the 101 endpoints of the worst tenth are launched from
+a gated register, mostly into the valid bits of L2 way 0, and 94 carry a
+hold buffer. The built tree puts their launch 68 ps after their capture,
+which ideal clocks leave out. A clock gate adds 35.8 ps on average to the
+launch of a gated register on the routed tree. The hold buffers cost
+47 ps on these paths. Most were put in by the clock-tree stage (6,349 of the
+6,562 in the final netlist), whose hold repair keeps a setup margin equal to
+that stage's slack margin, so they sit on paths that had more than 45 ps at
+the tree and lost it later. Only 7 of
+the 101 endpoints have the same start point at placement and after routing,
+because ideal clocks rank the paths of an endpoint differently.
+
+What each stage can see
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placement times gated registers with the gate's delay as clock latency
+(flow/scripts/gate_latency.tcl, CLOCK_GATE_LATENCY_PS). The hook sets the
+latency on every register clock pin driven by a clock gate while the clocks
+are ideal, and removes it once the tree is built. With 36 ps on run 11's
+paths the placement margin comes to 85 ps. A clock-tree margin of 74 ps
+also keeps hold buffers off paths within 74 ps at the tree. Without hold
+buffers on setup paths the placement figure would be 81 ps, so the
+placement margin is set to 85 ps and the rest is left to the tree.
+
+Synthesis cannot see the distance between units, and ABC's period applies
+to every path alike. With the gate latency its margin would come to
+376 ps (41%), which as an ABC period of 533 ps would map every path for a
+distance that only the fetch data to the L1 data macros has. ABC keeps its
+period of 818 ps, and the synthesis margin stays short of its drift. The
+drift of these paths is covered at placement, where their wires exist.
+
+The clock tree and global route have no class split here. The clock tree
+takes its measured 74 ps, and global route keeps 45 ps against its 40 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin needed, run 11
+     - With what the stage can see
+     - Setting
+   * - synthesis
+     - 392 ps
+     - 376 ps
+     - ABC_CLOCK_PERIOD_IN_PS = 818 (91 ps), not covered
+   * - placement
+     - 101 ps
+     - 85 ps
+     - PLACE_SLACK_MARGIN = 85, CLOCK_GATE_LATENCY_PS = 36
+   * - clock tree
+     - 74 ps
+     - 74 ps
+     - CTS_SLACK_MARGIN = 74
+   * - global route
+     - 40 ps
+     - 40 ps
+     - GRT_SLACK_MARGIN = 45
+
+The figures with what each stage can see are estimates on run 11's paths,
+with the gate delay taken off each gated launch and capture. The next run
+measures them again with the same statistic.
 
 Timing budgets
 --------------
