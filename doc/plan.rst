@@ -863,10 +863,10 @@ Placement times gated registers with the gate's delay as clock latency
 (flow/scripts/gate_latency.tcl, CLOCK_GATE_LATENCY_PS). The hook sets the
 latency on every register clock pin driven by a clock gate while the clocks
 are ideal, and removes it once the tree is built. With 36 ps on run 11's
-paths the placement margin comes to 85 ps. A clock-tree margin of 74 ps
-also keeps hold buffers off paths within 74 ps at the tree. Without hold
+paths the placement margin comes to 85 ps. The clock-tree margin also
+keeps hold buffers off paths within that margin at the tree. Without hold
 buffers on setup paths the placement figure would be 81 ps, so the
-placement margin is set to 85 ps and the rest is left to the tree.
+placement margin does not count on it and the rest is left to the tree.
 
 Synthesis cannot see the distance between units, and ABC's period applies
 to every path alike. With the gate latency its margin would come to
@@ -878,28 +878,40 @@ drift of these paths is covered at placement, where their wires exist.
 The clock tree and global route have no class split here. The clock tree
 takes its measured 74 ps, and global route keeps 45 ps against its 40 ps.
 
+Run 11 was timed with the platform's table. Timed with flow/rc_table.tcl on
+the same databases, the stages read less optimistically, and the margins
+needed come to 87 ps at placement (70 ps with the gate latency), 60 ps at
+the clock tree and 34 ps at global route. These are the margins set for the
+next run, which uses the block's table. Its repair works against the new
+estimates, so the next run measures the drift again.
+
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Margin needed, run 11
-     - With what the stage can see
+     - With the block's table
+     - With the table and the gate latency
      - Setting
    * - synthesis
+     - 392 ps
      - 392 ps
      - 376 ps
      - ABC_CLOCK_PERIOD_IN_PS = 818 (91 ps), not covered
    * - placement
      - 101 ps
-     - 85 ps
-     - PLACE_SLACK_MARGIN = 85, CLOCK_GATE_LATENCY_PS = 36
+     - 87 ps
+     - 70 ps
+     - PLACE_SLACK_MARGIN = 70, CLOCK_GATE_LATENCY_PS = 36
    * - clock tree
      - 74 ps
-     - 74 ps
-     - CTS_SLACK_MARGIN = 74
+     - 60 ps
+     - 60 ps
+     - CTS_SLACK_MARGIN = 60
    * - global route
      - 40 ps
-     - 40 ps
+     - 34 ps
+     - 34 ps
      - GRT_SLACK_MARGIN = 45
 
 The figures with what each stage can see are estimates on run 11's paths,
