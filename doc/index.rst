@@ -11,5 +11,6 @@ segments for the DMA engine.
    interface
    plan
    integration
+   flow_setup
    design_review
    protocol_models

@@ -1,0 +1,360 @@
+Flow set-up
+===========
+
+The MRT is built by OpenROAD-flow-scripts (ORFS, in ``$FLOW_HOME``) on the
+installed ASAP7 platform, with the block's own settings, constraints and Tcl
+hooks. ORFS runs every stage, and the hooks change what it does at fixed
+points. Nothing of the platform is copied into the repository. What the flow
+needs from the kit is selected from the installed platform at build time, so
+a NIC block that reuses the flow keeps the kit's cells and rules as they are
+installed.
+
+Settings
+--------
+
+The settings are split by stage. Each file includes the one before it, and
+the flow is always given ``flow/route.mk``, so every stage sees the settings
+of the earlier ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - flow/config.mk
+     - design name and sources, threshold-voltage flavours, corners and the
+       macros' views, synthesis, outline and floorplan, placement, scan,
+       stage margins, routing layers
+   * - flow/cts.mk
+     - clock tree and its repair
+   * - flow/route.mk
+     - global and detailed routing, final report
+   * - flow/sdc/func.sdc, flow/sdc/shift.sdc
+     - the constraints of the functional and the shift mode, as sign-off
+       reads them
+   * - flow/sdc/flow.sdc
+     - what the flow times (func.sdc with scan_en left free)
+   * - build/flow/technology.mk
+     - cell lists written from the installed platform (see below), not
+       committed
+   * - flow/rc_table.tcl
+     - per-layer resistance and capacitance fitted to an extraction
+
+Everything else comes from the platform (``$FLOW_HOME/platforms/asap7``):
+the technology and cell LEFs, the cell GDS, the NLDM Liberty files of the
+SS, TT and FF corners, the routing tracks, the platform's per-layer R and C
+(``setRC.tcl``), the extraction rules (``rcx_patterns.rules``), the site and
+row pattern, and the platform's own don't-use patterns. The macros' LEF and
+Liberty files are the platform's too. Their names are listed in
+``MRT_MACROS``.
+
+The block sets these values of its own, by stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Value
+     - Reason
+   * - libraries
+     - ASAP7_USE_VT
+     - LVT RVT SLVT
+     - the first flavour gives flops, clock buffers and ties
+   * - libraries
+     - CORNER, CORNERS
+     - WC; slow fast
+     - synthesis maps at SS, and every later stage repairs both corners
+   * - synthesis
+     - SYNTH_ARGS, ABC_AREA, ADDER_MAP_FILE
+     - -noabc, 1, empty
+     -
+   * - synthesis
+     - ABC_CLOCK_PERIOD_IN_PS
+     - 818
+     - the period less the synthesis margin
+   * - synthesis
+     - SYNTH_CLOCK_GATE, SYNTH_CLOCK_GATE_MIN
+     - ICGx1, 8 registers
+     - smaller enables stay multiplexers
+   * - floorplan
+     - DIE_AREA, CORE_AREA
+     - 241.974 x 151.740 um
+     - fixed at RTL freeze (Plan, section Floorplan)
+   * - floorplan
+     - MACRO_ROWS_HALO_X, MACRO_ROWS_HALO_Y
+     - 1.08, 2.16 um
+     - macros on the 2.16 um grid where rows and M4 tracks meet
+   * - placement
+     - PLACE_DENSITY
+     - 0.62
+     -
+   * - placement
+     - CLOCK_GATE_FANOUT, CLOCK_GATE_SPAN
+     - 24 registers, 20 um
+     - see Clock tree below
+   * - margins
+     - SETUP_SLACK_MARGIN, HOLD_SLACK_MARGIN
+     - 45, 10 ps
+     - see Stage margins below
+   * - routing
+     - MIN_ROUTING_LAYER, MAX_ROUTING_LAYER
+     - M2, M7
+     - M8 and M9 carry only the supply mesh
+   * - routing
+     - GLOBAL_ROUTE_ARGS
+     - five congestion rounds
+     - more rounds did not clear the overflow over the L2 macros
+
+Technology set-up
+-----------------
+
+``flow/scripts/technology.tcl`` writes ``build/flow/technology.mk`` from the
+installed platform before any stage runs. It reads the cell names of the SS
+Liberty files and of the cell LEFs, and stops the build if a cell that it
+names is missing, if a don't-use pattern matches no cell, or if a cell that
+the flow needs is on the don't-use list. The set-up only removes or narrows
+what the platform offers. The make files pass its lists on the ORFS command
+line, because the platform sets ``DONT_USE_CELLS`` itself and would
+otherwise overwrite them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - Cells
+     - Reason
+   * - don't use
+     - the platform's patterns (``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*``),
+       then DFFHQx4, DFFLQx4, DFFLQN, DHLx and DLLx
+     - DFFHQx4 and DFFLQx4 have no scan twin. Falling-edge flops and latches
+       have no use in the block. Scan flops and clock gates are placed by
+       the flow's scripts, not by synthesis or repair.
+   * - synthesis don't use
+     - every RVT and SLVT cell
+     - synthesis maps to LVT. Repair may reach SLVT, within the share set in
+       the Plan (section Flow set-up), and RVT serves hold buffers.
+   * - clock-tree buffers
+     - BUFx12, BUFx8, BUFx6f and BUFx4, LVT
+     - the tree itself is built of BUFx12 alone (``CTS_ARGS``)
+   * - hold buffers
+     - BUFx2 and BUFx3 in RVT, BUFx2 in LVT
+     - RVT is free for hold buffers (Plan, section Flow set-up)
+   * - tie cells
+     - TIEHIx1 and TIELOx1, LVT
+     -
+   * - tap cell
+     - TAPCELL_ASAP7_75t_L
+     -
+   * - fillers
+     - FILLERxp5, FILLER and DECAPx1 to DECAPx10, in all three flavours
+     - the make file adds the RVT and SLVT twins of the LVT names
+
+Per-layer R and C
+-----------------
+
+Before extraction, wires are timed with a resistance and a capacitance per
+unit length on each of M1 to M7. ``make rc-table`` fits them to the
+extraction of a finished run and writes ``flow/rc_table.tcl``. The flow reads
+the table once ``LAYER_PARASITICS_FILE`` in flow/config.mk names it, and uses
+the platform's ``setRC.tcl`` until then. Run 11 was timed with the
+platform's table. The requirement on the table is the Plan's (section Flow
+set-up): the median global-route path delay of the 200 worst setup paths
+must lie within 5% of the extracted delay, which ``make route-correlation``
+measures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - error of net resistance against extraction, median by layer
+     - see the plan, RC table
+   * - error of net capacitance against extraction, median by layer
+     - see the plan, RC table
+   * - global-route against extracted delay, with the fitted table
+     - see the plan, RC table
+
+M8 and M9 carry no signal, and the platform gives them no resistance. The
+final report sets the extraction rules' values on them
+(``final_layers.tcl``), because the drop analysis stops without them.
+
+Stage margins
+-------------
+
+Every stage repairs setup to a margin equal to the drift measured from that
+stage to the extracted, routed result. Synthesis takes its margin as a
+shorter mapping period (``ABC_CLOCK_PERIOD_IN_PS``), and placement, the clock
+tree and global routing take theirs as ``SETUP_SLACK_MARGIN``. The margins in
+use, the drift that run 11 measured and the statistic behind it are given in
+the Plan (section Flow set-up). A new block starts from the Plan's first
+margins and measures its own drift with ``make stage-drift`` after its first
+full run.
+
+Clock tree
+----------
+
+The recipe is the Plan's (section Clock tree), and its budget is 350 ps of
+insertion delay and 80 ps of skew at the registers.
+
+#. Synthesis gives every register enable of eight or more registers an
+   ICGx1 gate, with the test enable tied low. ``scan_swap.tcl`` connects
+   the test enables to scan_en after the floorplan.
+#. After global placement, ``clock_gates.tcl`` splits every gate into ICGx4
+   copies of at most 24 registers within 20 um, each placed among its
+   registers, with the clock, enable and test enable of the original.
+#. Before the tree, ``cts_prepare.tcl`` estimates clock wires with the
+   resistance and capacitance of M5 and takes the 14 macro clock pins off
+   their nets.
+#. The tree builder is given only the clock port nets and BUFx12, so it ends
+   at the clock gates and the free registers.
+#. ``cts_repair.tcl`` hangs every macro clock pin on a BUFx12 of its own,
+   fed from the register-tree net whose arrival comes nearest the
+   registers' mean. ``clock_balance.tcl`` then puts a BUFx4 in front of
+   every register clocked more than 70 ps before the latest one
+   (``CLOCK_BALANCE_PS``).
+#. The constraints are read again against the built tree, so that the port
+   budgets count from its mean arrival, and setup and hold are repaired.
+
+``make clock-check`` measures insertion delay and skew on the routed and
+extracted tree at SS and FF.
+
+Power grid
+----------
+
+``flow/scripts/pdn.tcl`` builds the grid. M1 and M2 carry the cell rails, M5
+and M6 the straps over the cells and over the macros' M4 supply pins, M7 a
+further set of straps, and M8 and M9 the top mesh, which is also the
+block's supply pins. The M9 pairs lie under the modeled bump array, which
+``PDN_M9_OFFSET`` aligns with the die. The static drop budget, the bump
+pitch and the macro power that the analysis assumes are given in the Plan
+(section Power grid), and the bump positions are the ``power.sources`` of
+the sign-off set-up (signoff/mrt_setup.toml). Two via arrays need a cut
+pitch of their own (M6 to M7 and M8 to M9), because pdngen's default arrays
+break the kit's spacing rules there.
+
+Hooks
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Script
+     - Action
+   * - SYNTH_SCRIPT
+     - synth.tcl
+     - synthesis with units kept apart until mapped, clock gating, cell
+       count by unit
+   * - PRE_FLOORPLAN_TCL
+     - outline.tcl
+     - sizes the outline from the netlist until DIE_AREA fixes it
+   * - POST_FLOORPLAN_TCL
+     - scan_swap.tcl
+     - every flop but the reset synchronizers' becomes its scan twin, and
+       scan_en reaches every scan enable and clock gate test enable
+   * - FOOTPRINT_TCL
+     - floorplan.tcl
+     - places the macros (macros.tcl) and the pins that face them (pins.tcl)
+   * - MACRO_PLACEMENT_TCL
+     - keep_macros.tcl
+     - turns the flow's own macro placer off
+   * - PDN_TCL
+     - pdn.tcl
+     - power grid
+   * - POST_GLOBAL_PLACE_TCL
+     - global_place.tcl
+     - scan stitching by location (scan_stitch.tcl), clock gate split
+       (clock_gates.tcl)
+   * - POST_RESIZE_TCL
+     - place_repair.tcl
+     - setup repair on the placement's wire estimate
+   * - POST_DETAIL_PLACE_TCL
+     - supplies.tcl
+     - connects cells added by repair to the supply nets
+   * - PRE_CTS_TCL
+     - cts_prepare.tcl
+     - clock wire estimate on M5, macro clock pins off their nets
+   * - POST_CTS_TCL
+     - cts_repair.tcl
+     - macro clock buffers, balancing (clock_balance.tcl), constraints read
+       again, setup and hold repair
+   * - PRE_GLOBAL_ROUTE_TCL
+     - route_global.tcl
+     - keeps a tenth of each routing layer back instead of a quarter
+   * - PRE_DETAIL_ROUTE_TCL
+     - route_fill.tcl
+     - fillers and decaps before detailed routing, so the router sees them
+   * - PRE_FINAL_REPORT_TCL
+     - final_layers.tcl
+     - resistance of M8 and M9 for the drop analysis
+
+The make targets run further scripts on a stage's database:
+``check_placed.tcl`` (constraints, macros and supplies), ``report_stage.tcl``
+(setup by path class), ``picture.tcl`` and ``eco.tcl`` (the ECO variant).
+Hook scripts are sourced inside a procedure, so a variable that several of
+them share is declared ``global``.
+
+Running
+-------
+
+Every stage is a make target, run from the checkout with ``build/`` as the
+build folder (a link to a cache folder may stand in for it). A stage is
+built again when the content of its inputs changes. The inputs are hashed in
+three groups: what synthesis to placement read, the clock tree's files, and
+routing's files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - FLOW_WORK
+     - build/flow
+     - ORFS work folder
+   * - FLOW_CPUS
+     - 0-7
+     - cores for taskset
+   * - FLOW_THREADS
+     - 8
+     - thread count; a run repeats exactly only at the same count
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make synth``, ``floorplan``, ``place``, ``cts``, ``route``,
+       ``finish``
+     - the flow to that stage, with a database after each
+   * - ``make flow-<step>``
+     - one ORFS step, such as ``flow-do-2_2_floorplan_macro``
+   * - ``make report-<database>``
+     - setup by path class and hold on a stage's database
+   * - ``make flow-checks``, ``floorplan-check``, ``early``
+     - checks of the placed database: constraints, macros, supplies,
+       floorplan, and the sign-off command's early run
+   * - ``make clock-check``, ``cell-check``, ``measure``
+     - clock tree, SLVT share, stage drift, route correlation and
+       utilization of the finished run
+   * - ``make scan-shift``, ``make xcheck``
+     - scan shift through every chain, four-state run
+   * - ``make eco``
+     - repair of the routed database as the flow variant ``eco``
+   * - ``make handoff``
+     - the hand-off views and their check (Integration notes, section
+       Hand-off views)
+   * - ``make signoff``
+     - the whole flow, every sign-off check in both modes, the own checks
+       and the views
+
+Reuse
+-----
+
+A new block keeps the technology set-up, the hooks that carry no names of
+this design and the make files. It sets its own design lines, macro list,
+outline, margins and scan chain count in flow/config.mk, and writes its own
+``macros.tcl`` and ``pins.tcl``, which place this block's macros and ports by
+name. The constraints, the sign-off configuration and the power sources are
+the block's own as well.
