@@ -9,8 +9,166 @@ copy has its own neighbours, clocks and resets. The ports and registers are
 specified in the Interface document, and the budgets and the floorplan in
 the Plan.
 
+The figures below are those of run 11 in the run records, the first full
+pass of the frozen RTL, and are to be replaced by those of the final run.
+The block is not signed off (see Sign-off status).
+
+Clocks
+------
+
+core_clk enters at the middle of the south edge. The port budgets count
+from the mean clock arrival at the block's registers, so the rendezvous and
+DMA engines balance their trees to the mean insertion delay below, and the
+host interface's registers on the fetch channel are clocked at that delay
+too, or the difference is taken from the channel's budget. The earliest and
+latest register give the range of the block's own tree around that mean.
+
+.. list-table:: core_clk insertion delay at the registers, run 11
+   :header-rows: 1
+
+   * - Corner
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+     - Skew (ps)
+     - Macro clock pins (ps)
+   * - SS
+     - 301.4
+     - 273.1
+     - 345.8
+     - 72.7
+     - 310.8 to 336.5
+   * - TT
+     - 222.1
+     - 200.2
+     - 262.7
+     - 62.5
+     - not measured
+   * - FF
+     - 177.6
+     - 159.5
+     - 215.9
+     - 56.4
+     - 182.6 to 202.2
+
+Each register's arrival is taken midway between its early and late latency,
+with the functional constraints (5% derates, BUFx2 driving the clock port)
+on the extracted database, as the clock-tree check measures it. The limits
+are 350 ps of insertion delay and 80 ps of skew (Plan, section Clock tree).
+The mean and the TT row were measured on run 11's database for these notes,
+and the rest is the clock-tree check's report of run 11.
+
+reg_clk is 200 MHz and asynchronous to core_clk. Its 87 registers arrive at
+113.2 ps on average at SS (96.4 to 122.5), 82.2 ps at TT (70.4 to 89.0) and
+65.0 ps at FF (56.0 to 70.4). In the shift mode both clocks run at 100 MHz.
+
+Port budgets
+------------
+
+Each interface has the outside part of the cycle given below, counted from
+the mean clock arrival at the block's registers (Plan, section Timing
+budgets). The outside logic and wiring of each neighbour must fit within it.
+req_ready, the one output of the west side, takes the east side's output
+budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Mode
+     - Clock
+     - Input budget
+     - Output budget
+   * - request in, segment out, partial completion in, completion out
+     - func
+     - core_clk, 909 ps
+     - 365 ps
+     - 410 ps
+   * - page-list fetch
+     - func
+     - core_clk, 909 ps
+     - 500 ps
+     - 500 ps
+   * - register port
+     - func
+     - reg_clk, 5 ns
+     - 2.0 ns
+     - 2.0 ns
+   * - every port, scan_en and the scan ports included
+     - shift
+     - both, 10 ns
+     - 3.0 ns
+     - 3.0 ns
+
+Every budget is timed with 27 ps of setup and 8 ps of hold uncertainty, a
+BUFx2 driving each input and 8 fF on each output. The resets are bounded to
+one period of their own clock and have no hold or removal check. Paths
+between the two clocks are bounded to one core_clk period.
+
+Pin map
+-------
+
+The pins lie on the edges of the plan, the east and west ones on M4 and the
+north and south ones on M5. Positions are the pin centres in um from the
+die's south-west corner (die 241.974 x 151.740 um), along the edge.
+
+.. list-table:: signal pins of run 11
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position (um)
+   * - west
+     - M4
+     - req_valid, req_ready, req_handle, req_va, req_len, req_tag
+     - y = 49.3 to 61.7
+   * - east
+     - M4
+     - seg_*, pcpl_*, cpl_*
+     - y = 71.3 to 81.7
+   * - north
+     - M5
+     - fetch_rsp_valid, fetch_rsp_ready, fetch_rsp_id
+     - x = 74.5 to 83.8
+   * - north
+     - M5
+     - fetch_rsp_data
+     - x = 73.5 to 172.7
+   * - north
+     - M5
+     - fetch_req_valid, fetch_req_ready, fetch_req_addr, fetch_req_id
+     - x = 154.9 to 172.8
+   * - south
+     - M5
+     - core_clk (x = 121.0), reg_clk (125.4), core_rst_n, reg_rst_n,
+       test_mode, csr_* but csr_addr[1:0], scan_out
+     - x = 118.3 to 127.9
+   * - south
+     - M5
+     - scan_en, scan_in, csr_addr[1:0]
+     - x = 3.1 to 4.9
+
+scan_en, scan_in and the unread csr_addr[1:0] were left by the pin placer at
+the south-west corner, 115 um from the other south pins. The chains start
+there, so the chip's scan routing reaches that corner.
+
+The supply pins are the straps of the top mesh, 1.6 um wide. On M9 they run
+north-south over the whole die, VDD at x = 25, 75, 125, 175 and 225 um and
+VSS at x = 50, 100, 150 and 200 um. On M8 they run east-west over the whole
+die, 21.6 um apart for each rail, VSS from y = 6.08 um and VDD from y =
+16.88 um (strap centres).
+
 Resets
 ------
+
+core_rst_n and reg_rst_n are active low. Each is asserted asynchronously
+and released on its own clock through a reset synchronizer. Each reset must
+be held low for at least 40 ns with both clocks running, which is eight
+reg_clk cycles and 44 core_clk cycles (Interface document, section Resets).
+The registers are reset synchronously behind the synchronizers, and the
+register-port handshake returns to idle through synchronizers in both clock
+domains, so both need clock edges during the reset.
 
 core_rst_n must be asserted together with the resets of the rendezvous
 engine, the DMA engine and the host interface's fetch channel. A core reset
@@ -24,65 +182,11 @@ STATUS.stale_fetch and STATUS.stale_completion. It cannot recognize one that
 meets a reused ID or tag. Requests open at a core reset get no completion.
 
 reg_rst_n may be asserted alone. It returns the register port to idle and
-changes no core-domain register.
+changes no core-domain register. The port answers again from the fourth
+reg_clk edge after reg_rst_n rises.
 
-Each reset must be held low for at least 40 ns, with both clocks running.
-That is eight reg_clk cycles and 44 core_clk cycles. The registers are reset
-synchronously behind the reset synchronizers, and the register-port
-handshake returns to idle through synchronizers in both clock domains, so
-both need clock edges during the reset. test_mode must be 0 in functional
-use, because it holds the reset synchronizers' outputs inactive.
-
-Clocks
-------
-
-core_clk enters at the middle of the south edge. Its insertion delay inside
-the block is at most 350 ps, and the figure measured on the routed block is
-given in its sign-off report. The rendezvous and DMA engines balance their
-clock trees to that delay. The port budgets count from the mean clock
-arrival at the registers, so the host interface's registers on the fetch
-channel must also be clocked at that delay, or the difference is taken from
-the channel's budget.
-
-reg_clk is 200 MHz and asynchronous to core_clk. In the shift mode both
-clocks run at 100 MHz.
-
-Ports
------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Edge
-     - Clock
-     - Ports
-   * - request in
-     - west
-     - core_clk
-     - req_*
-   * - segment out, partial completion in, completion out
-     - east
-     - core_clk
-     - seg_*, pcpl_*, cpl_*
-   * - page-list fetch
-     - north
-     - core_clk
-     - fetch_req_*, fetch_rsp_*
-   * - register port
-     - south
-     - reg_clk
-     - csr_*
-   * - clocks, resets and scan
-     - south
-     -
-     - core_clk, core_rst_n, reg_clk, reg_rst_n, scan_en, test_mode,
-       scan_in, scan_out
-
-The input and output budgets of each interface are given in the Plan
-(section Timing budgets). They count from the mean clock arrival at the
-block's registers, and the outside logic and wiring of each neighbour must
-fit within them.
+test_mode must be 0 in functional use, because it holds the reset
+synchronizers' outputs inactive (Plan, section Clocks, resets and modes).
 
 Register port
 -------------
@@ -119,9 +223,39 @@ core domain is out of reset.
 Scan
 ----
 
-The block has 16 scan chains, from scan_in to scan_out. Chains 0 to 14 are
-clocked by core_clk and chain 15 by reg_clk. The chains are stitched by
-placement, so their lengths are fixed when the layout is.
+The block has 16 scan chains, from scan_in[i] to scan_out[i]. Chains 0 to 14
+are clocked by core_clk and chain 15 by reg_clk. The chains are stitched by
+placement, so their lengths are fixed when the layout is. The kit's scan flop
+has only an inverted output, so a chain inverts when it holds an odd number
+of flops.
+
+.. list-table:: chains of run 11
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Inverting
+   * - 0, 7
+     - core_clk
+     - 584
+     - no
+   * - 1 to 4, 6, 8 to 14
+     - core_clk
+     - 585
+     - yes
+   * - 5
+     - core_clk
+     - 586
+     - no
+   * - 15
+     - reg_clk
+     - 85
+     - yes
+
+The chains hold 8,859 flops. The reset synchronizers are the only registers
+outside them. The lengths are from the scan shift simulation of run 11's
+final database (``make scan-shift``), in which all 16 chains passed.
 
 .. list-table::
    :header-rows: 1
@@ -141,24 +275,29 @@ placement, so their lengths are fixed when the layout is.
 
 test_mode is held at 1 for the whole scan test, so that the reset
 synchronizers cannot reset scanned registers. The clock gates take scan_en as
-their test enable, so every register is clocked during shift. The reset
-synchronizers are the only registers outside the chains.
+their test enable, so every register is clocked during shift.
 
 Power
 -----
 
-Supply enters on the M8 and M9 mesh. The block's IR analysis feeds each rail
-at M9 points on a bump array of 50 um pitch for that rail, and the chip's
-grid must feed it at least as densely. The block's own static drop is held
-to 3% of the supply on each rail, and the drop of the chip's grid above it
-adds to that.
+The block has one supply, VDD and VSS, which enters on the M8 and M9 straps
+given in the pin map. The block's IR analysis feeds each rail at M9 points
+on a modeled bump array of 50 um pitch for each rail: VDD at x = 25, 75,
+125, 175 and 225 um and VSS at x = 50, 100, 150 and 200 um, each at y = 25,
+75 and 125 um. The chip's grid must feed the block at least as densely. The
+static drop is limited to 3% of the supply on each rail (Plan, section Power
+grid), and the drop of the chip's grid above the block adds to it. Run 11
+dropped 8.58% on VSS and 6.30% on VDD at 76.3 mW, so the grid is being
+reworked, and the strap pins may change with it.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views to build/handoff/, all from the final
-routed database. A view taken from an earlier stage has a different clock
+``make handoff`` writes the views to build/handoff/ from the final routed
+database of a finished run, which ``HANDOFF_RESULTS`` may name, without
+starting the flow. A view taken from an earlier stage has a different clock
 latency, and a neighbour balanced to it would miss hold on the final block.
+On one thread the views and their check took 17 minutes for run 11.
 
 .. list-table::
    :header-rows: 1
@@ -168,52 +307,187 @@ latency, and a neighbour balanced to it would miss hold on the final block.
      - Notes
    * - layout
      - mrt.gds
-     - the kit's SRAM macros have no layout, so their cells are empty
+     - the flow's merged GDS. The kit ships no layout for its SRAM macros,
+       so their 14 cells are empty.
    * - abstract
      - mrt.lef
-     - pins on the edges given above, obstructions over every layer that
-       the block uses
-   * - timing model
+     - size, signal pins on their edges and layers, VDD and VSS as the full
+       M8 and M9 straps, obstructions over the whole die on M1 to M7
+   * - timing model, functional mode
      - mrt_SS.lib, mrt_TT.lib, mrt_FF.lib
-     - one Liberty file for each corner
+     - one for each corner, each written by a tool run with only that
+       corner loaded
+   * - timing model, shift mode
+     - mrt_shift_SS.lib, mrt_shift_FF.lib
+     - the corners at which sign-off times the shift mode
    * - netlist
      - mrt.v
-     - with scan chains and clock tree
+     - with scan chains and clock tree, without fillers, decaps and taps
    * - parasitics
      - mrt.spef
-     - extracted from the routed layout. ASAP7 has one set of extraction
-       rules, so one file serves every corner.
+     - the kit's extraction rules hold one corner, so one file serves SS,
+       TT and FF
    * - constraints
      - mrt_func.sdc, mrt_shift.sdc
      - one for each mode
 
-Each Liberty file is written by its own tool run with only its corner
-loaded. With several corners loaded, every model takes the slow corner's
-clock-to-output, which hides hold failures at the level above. The models
-are written from constraints without a driving cell on the clock port,
-because the model would otherwise count that cell into every arc. The kit's
-SRAM macros have only a typical timing view, so paths through them are
-estimates at the slow and fast corners.
+The constraint views source /opt/signoff/sdc.tcl, which sets the port
+budgets from the block's mean clock arrival, so the receiving flow needs
+that file.
 
-The timing models hold the functional mode only. Their clock-to-output arcs
-are the latest path at each corner, so hold at the level above must allow
-for earlier paths (up to 15 ps at the fast corner on the global-route
-database of an earlier run, and more on req_ready). The constraint views
-source /opt/signoff/sdc.tcl, which sets the port budgets from the block's
-mean clock arrival, so the receiving flow needs that file. The LEF's supply
-pins are the ends of the M9 straps at the block edge, and the rest of M9 is
-an obstruction.
+The timing models are written by write_timing_model with these conditions,
+which the level above must keep in mind.
+
+* No driving cell is set on any port. With a driving cell, the tool counts
+  its delay into every arc of that port, and that of the clock port's cell
+  into every arc, while the level above adds its own driver again. Models
+  of run 11 written with a BUFx2 on the data inputs gave hold requirements
+  4 to 58 ps smaller at SS than these, the most at the unbuffered
+  scan_in[13].
+* Setup and hold arcs are single values that do not depend on the slew at
+  the pin, and the clock pin is taken with a sharp edge.
+* On-chip variation derates and clock uncertainty are left out. The level
+  above applies its own.
+* Each output's clock-to-output table is read at the load outside the pin.
+  The tool tabulates it by the load on the block's output driver, which
+  leaves out the driver's own wire to the pin, up to 22 fF in run 11. The
+  tables are therefore shifted along their load axis by the pin's own net
+  capacitance, which the model gives as the output pin's capacitance.
+* A clock-to-output arc is the latest path to the output. Hold at the level
+  above must allow for the earliest path, which is 8.4 ps earlier at FF for
+  the median output of run 11, up to 14.4 ps (fetch_req_id[2]), and 93.5 ps
+  on req_ready.
+* The reset inputs get a setup arc to their clock, which is the recovery
+  check of the reset synchronizer counted from the clock port (-245 ps for
+  core_rst_n at SS). Inside the block they are bounded by a maximum delay
+  of one period that ignores clock latency. The level above can time them
+  with the arc as given, but not with a bound that ignores the block's
+  clock latency.
+* scan_en and test_mode have no arcs in the functional models, where they
+  are held at 0.
+
+Check of the views
+------------------
+
+``make handoff`` ends with ``make handoff-check``. For every port and every
+corner and mode, the check compares each setup, hold and clock-to-output arc
+of the model with the flat block's timing of the same paths on the extracted
+database. The flat figures are taken in the tool run that writes the model,
+from the worst setup and hold slack at each port with every port budget at
+zero from the clock's edge at its port, under the model's conditions above.
+A clock-to-output arc is compared at the constraints' 8 fF. It also compares
+the abstract with the routed design: every signal pin's name, layer, edge
+and rectangle, the supply pins against the M8 and M9 straps, the size, and
+the obstruction layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Tolerance
+   * - setup and hold arcs
+     - 1 ps
+   * - clock-to-output arcs, at 8 fF
+     - 3 ps
+   * - pins and straps of the abstract
+     - exact, to the nanometre
+
+The tolerance of setup and hold covers the rounding of the written model.
+That of the outputs allows for the model's simplification of the driver's
+load where the wire from the output buffer to the pin is short.
+
+.. list-table:: check of the views of run 11
+   :header-rows: 1
+
+   * - Model
+     - Setup arcs
+     - Hold arcs
+     - Clock-to-output arcs
+     - Beyond tolerance
+     - Largest difference
+   * - SS
+     - 940
+     - 938
+     - 398
+     - 38 outputs
+     - -16.2 ps, scan_out[12]
+   * - TT
+     - 940
+     - 938
+     - 398
+     - 37 outputs
+     - -17.2 ps, scan_out[12]
+   * - FF
+     - 940
+     - 938
+     - 398
+     - 38 outputs
+     - -17.6 ps, scan_out[12]
+   * - shift, SS
+     - 944
+     - 942
+     - 398
+     - 38 outputs
+     - -16.2 ps, scan_out[12]
+   * - shift, FF
+     - 944
+     - 942
+     - 398
+     - 38 outputs
+     - -17.6 ps, scan_out[12]
+
+Every setup and hold arc agrees with the flat block within 0.01 ps in both
+modes, and the abstract matches the routed design in all 682 signal pins and
+all 23 strap shapes. The clock-to-output arcs of 19 outputs fail the check at every
+corner: scan_out[0] to scan_out[14] but scan_out[7], fetch_req_id[0] to
+fetch_req_id[3], and seg_valid. Their model is earlier than the flat block
+by 3 to 17.6 ps, so the level above would see their setup too optimistic.
+Each has a long wire from its driver to the pin (up to 22 fF), whose
+resistance delays the outside load, and the scan outputs have no buffer at
+all (the pending list's unbuffered scan ports). The table read at the outside
+load plus the pin's own capacitance cannot give that delay. The level above
+must add the differences listed in build/handoff_check/check.log to those
+arcs, or time them on the flat netlist with its parasitics, until the ports
+are buffered at the pin. The other 180 outputs agree within 3 ps, and 221
+of their 360 arcs at SS within 1 ps.
+
+Arcs whose worst path passes through a macro rest on the macros' typical
+view at SS and FF, and the check marks them as estimates. In run 11 these
+are the arcs of pcpl_valid and pcpl_tag[1] to pcpl_tag[7], which address the
+merge macros on the accepting edge.
+
+``make handoff-faults`` shows the check failing on planted faults. A copy of
+the slow model with the setup arc of req_valid 20 ps later fails
+``handoff:model/SS/setup``, and a copy of the abstract with req_valid moved
+2.16 um along the west edge fails ``handoff:abstract/pins``.
+
+Estimated and unchecked
+-----------------------
+
+* Paths through the SRAM macros rest on their typical views at SS and FF,
+  which the constraints derate by 10% in place of 5%.
+* The clock-to-output arcs of the 19 outputs listed above are up to 17.6 ps
+  early, and fail the check.
+* The arcs are checked without derates and uncertainty, and at one output
+  load. The tables at other loads and the transition tables are not
+  compared with the flat block.
+* The check does not compare the GDS, the netlist, the parasitics or the
+  constraints with anything. They are taken from the final database as the
+  flow writes them.
+* The abstract has no antenna values. The top's router cannot see antenna
+  ratios on nets that cross the block's edge.
+* The obstructions cover M1 to M7 over the whole die, so no wire of the
+  level above can cross the block below M8.
+* The TT corner is not timed by sign-off. Its model is given for the chip's
+  typical analysis only, and its macro clock pins were not measured.
 
 Sign-off status
 ---------------
 
 The block is not signed off. Run 11 of the run records is routed and has a
 GDS, and its full sign-off run leaves setup 39.9 ps short on 29 endpoints,
-the worst of them from fetch_req_ready, 18 slew misses, unbuffered scan
+the worst of them from fetch_req_ready, 18 slew misses, 12 unbuffered scan
 ports, a static IR drop of 8.6% on VSS and 6.3% on VDD, and an RTL
 comparison that fails on register names. Hold is met at both corners. The
-routed tree of core_clk has 345.8 ps of insertion delay and 72.7 ps of skew
-at the slow corner (215.9 ps and 56.4 ps at the fast corner), and the
-neighbouring engines can be balanced to that insertion delay. The open
-items, with their figures, are listed in the project's pending list and in
-the README.
+open items, with their figures, are listed in the project's pending list and
+in the README.

@@ -107,6 +107,17 @@ unset_clock_uncertainty -setup -hold [all_clocks]
 foreach port {core_rst_n reg_rst_n} {
   unset_path_exceptions -setup -from [get_ports $port]
 }
+
+# Paths between the clocks are left out, so that the slack at a port holds only its own clock's paths.
+# The bound on a crossing would otherwise set the setup figure of a port that reaches both clocks, as
+# scan_en does in shift.
+foreach from [all_clocks] {
+  foreach to [all_clocks] {
+    if {[get_name $from] ne [get_name $to]} {
+      set_false_path -from $from -to $to
+    }
+  }
+}
 set load $::env(HANDOFF_CHECK_LOAD)
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
