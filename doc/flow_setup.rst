@@ -63,7 +63,7 @@ The block sets these values of its own, by stage.
      - the first flavour gives flops, clock buffers and ties
    * - libraries
      - CORNER, CORNERS
-     - WC; slow fast
+     - WC, then slow and fast
      - synthesis maps at SS, and every later stage repairs both corners
    * - synthesis
      - SYNTH_ARGS, ABC_AREA, ADDER_MAP_FILE
@@ -318,7 +318,7 @@ routing's files.
      - cores for taskset
    * - FLOW_THREADS
      - 8
-     - thread count; a run repeats exactly only at the same count
+     - thread count, at which a run repeats exactly
 
 .. list-table::
    :header-rows: 1

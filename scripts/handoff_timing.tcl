@@ -51,8 +51,9 @@ write_timing_model -library_name [file rootname [file tail $model]] -cell_name m
 # output tables along the pin's own wire
 # The model writer tabulates each output by the load on the block's output driver, while the level above
 # reads the table at the load outside the pin alone. That leaves out the wire from the driver to the pin,
-# up to 22 fF in run 11, and 71 ps at SS on scan_out[1], which a flop drives without a buffer. Each table is read again at its load plus the pin's own net
-# capacitance, which the model gives as the pin's capacitance, and extended linearly past its last load.
+# up to 22 fF in run 11, and 71 ps at SS on scan_out[1], which a flop drives without a buffer. Each table
+# is read again at its load plus the pin's own net capacitance, which the model gives as the pin's
+# capacitance, and extended linearly past its last load. The wire's resistance stays unmodelled.
 proc at_load {loads values load} {
   set last [expr {[llength $loads] - 2}]
   for {set i 0} {$i < $last && [lindex $loads $i+1] < $load} {incr i} {}
@@ -118,6 +119,7 @@ foreach from [all_clocks] {
     }
   }
 }
+
 set load $::env(HANDOFF_CHECK_LOAD)
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
