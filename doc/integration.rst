@@ -451,10 +451,10 @@ arcs, or time them on the flat netlist with its parasitics, until the ports
 are buffered at the pin. The other 180 outputs agree within 3 ps, and 221
 of their 360 arcs at SS within 1 ps.
 
-Arcs whose worst path passes through a macro rest on the macros' typical
-view at SS and FF, and the check marks them as estimates. In run 11 these
-are the arcs of pcpl_valid and pcpl_tag[1] to pcpl_tag[7], which address the
-merge macros on the accepting edge.
+The arcs of a port whose paths reach a macro may rest on the macros'
+typical view at SS and FF, and the check marks them as estimates. In run 11
+these are the arcs of pcpl_valid and pcpl_tag[1] to pcpl_tag[7], which
+address the merge macros on the accepting edge.
 
 ``make handoff-faults`` shows the check failing on planted faults. A copy of
 the slow model with the setup arc of req_valid 20 ps later fails
