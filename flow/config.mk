@@ -71,10 +71,20 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
 export SCAN_CHAINS = 16
 export SCAN_REGISTER_CHAIN = 15
 
-# margins until the first full pass measures them
-# Synthesis takes 10% of the period (ABC_CLOCK_PERIOD_IN_PS), placement and later stages 5%.
+# stage margins, from the drift that run 11 measured from each stage to the extracted result (plan, Stage
+# margins). Synthesis keeps 91 ps, the period less ABC_CLOCK_PERIOD_IN_PS, and its drift stays open.
 export SETUP_SLACK_MARGIN = 45
+export PLACE_SLACK_MARGIN = 70
+export CTS_SLACK_MARGIN = 60
+export GRT_SLACK_MARGIN = 45
 export HOLD_SLACK_MARGIN = 10
+
+# Before the tree, registers behind a clock gate are timed 36 ps late, the mean delay of a gate in run 11.
+export PRE_GLOBAL_PLACE_TCL = flow/scripts/gate_latency.tcl
+export CLOCK_GATE_LATENCY_PS = 36
+
+# wires before extraction, from the per-layer table fitted to run 11's extraction
+export LAYER_PARASITICS_FILE = flow/rc_table.tcl
 
 export SKIP_REPORT_METRICS = 1
 

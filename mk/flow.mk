@@ -32,8 +32,8 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Make
 # it again from the clock tree, and one of routing's from routing. Each stage's inputs are hashed, so that
 # the content of a file counts and not its date.
 PLACE_SCRIPTS = synth scan_swap outline floorplan macros pins keep_macros pdn global_place scan_stitch clock_gates \
-  place_repair supplies
-PLACE_INPUTS = flow/config.mk $(foreach name,$(PLACE_SCRIPTS),flow/scripts/$(name).tcl) $(wildcard flow/sdc/*.sdc) \
+  place_repair supplies gate_latency
+PLACE_INPUTS = flow/config.mk flow/rc_table.tcl $(foreach name,$(PLACE_SCRIPTS),flow/scripts/$(name).tcl) $(wildcard flow/sdc/*.sdc) \
   $(MRT_RTL) $(wildcard $(FLOW_TECHNOLOGY))
 CTS_INPUTS = flow/cts.mk flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl flow/scripts/clock_balance.tcl \
   flow/scripts/clock_arrival.tcl

@@ -1,6 +1,8 @@
 # Measurements of the routed design against its earlier stages. They read the databases of a finished run,
-# which MEASURE_RESULTS may name, and fail where one is missing, without starting the flow.
+# which MEASURE_RESULTS may name, and fail where one is missing, without starting the flow. The routed
+# result is the database that sign-off judges (MEASURE_FINAL).
 MEASURE_RESULTS ?= $(FLOW_RESULTS)
+MEASURE_FINAL ?= $(FINAL_RESULTS)
 MEASURE_SDC = flow/sdc/func.sdc
 MEASURE_ORFS = $(ORFS) CORNERS=slow
 CORRELATION_COUNT = 200
@@ -22,12 +24,12 @@ DRIFT_STAGES = synth:1_synth:$(SYNTH_MARGIN_PS) place:3_place:$(call config_marg
 measure: stage-drift route-correlation utilization-check
 
 rc-table:
-	test -f $(MEASURE_RESULTS)/6_final.odb
+	test -f $(MEASURE_FINAL)/6_final.odb
 	test -f $(MEASURE_RESULTS)/5_1_grt.odb
 	mkdir -p $(OWN_LOGS)
 	RC_DB=$(MEASURE_RESULTS)/5_1_grt.odb RC_GRT_VIEW_OUT=$(OWN_LOGS)/rc_grt_view.txt \
 	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/rc_table.tcl RUN_LOG_NAME_STEM=rc_table_grt
-	RC_DB=$(MEASURE_RESULTS)/6_final.odb RC_GRT_VIEW=$(OWN_LOGS)/rc_grt_view.txt RC_TABLE=flow/rc_table.tcl \
+	RC_DB=$(MEASURE_FINAL)/6_final.odb RC_GRT_VIEW=$(OWN_LOGS)/rc_grt_view.txt RC_TABLE=flow/rc_table.tcl \
 	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/rc_table.tcl RUN_LOG_NAME_STEM=rc_table
 	@echo "a database without detailed routes must fail"
 	if RC_DB=$(MEASURE_RESULTS)/5_1_grt.odb RC_TABLE=$(OWN_LOGS)/rc_table_fault.tcl \
@@ -37,11 +39,12 @@ rc-table:
 	grep -m1 "holds no detailed routes" $(OWN_LOGS)/rc_table_fault.log
 
 stage-drift:
-	for database in 6_final $(foreach entry,$(DRIFT_STAGES),$(word 2,$(subst :, ,$(entry)))); do \
+	test -f $(MEASURE_FINAL)/6_final.odb
+	for database in $(foreach entry,$(DRIFT_STAGES),$(word 2,$(subst :, ,$(entry)))); do \
 	  test -f $(MEASURE_RESULTS)/$$database.odb || { echo "$(MEASURE_RESULTS)/$$database.odb is missing"; exit 1; }; \
 	done
 	mkdir -p $(OWN_LOGS)
-	MEASURE_STAGE=final MEASURE_DB=$(MEASURE_RESULTS)/6_final.odb MEASURE_SDC=$(MEASURE_SDC) \
+	MEASURE_STAGE=final MEASURE_DB=$(MEASURE_FINAL)/6_final.odb MEASURE_SDC=$(MEASURE_SDC) \
 	  DRIFT_REFERENCE=$(OWN_LOGS)/drift_endpoints.txt DRIFT_ENDPOINTS=$(DRIFT_ENDPOINTS) \
 	  DRIFT_PATHS=$(OWN_LOGS)/drift_paths_final.json \
 	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/stage_drift.tcl RUN_LOG_NAME_STEM=drift_final \
@@ -75,10 +78,10 @@ drift-classes:
 	done
 
 route-correlation:
-	test -f $(MEASURE_RESULTS)/6_final.odb
+	test -f $(MEASURE_FINAL)/6_final.odb
 	test -f $(MEASURE_RESULTS)/5_1_grt.odb
 	mkdir -p $(OWN_LOGS)
-	MEASURE_STAGE=final MEASURE_DB=$(MEASURE_RESULTS)/6_final.odb MEASURE_SDC=$(MEASURE_SDC) \
+	MEASURE_STAGE=final MEASURE_DB=$(MEASURE_FINAL)/6_final.odb MEASURE_SDC=$(MEASURE_SDC) \
 	  CORRELATION_PATHS=$(OWN_LOGS)/correlation_paths.txt CORRELATION_COUNT=$(CORRELATION_COUNT) \
 	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/route_correlation.tcl RUN_LOG_NAME_STEM=correlation_final \
 	  > $(OWN_LOGS)/correlation_final.log 2>&1 || { tail -20 $(OWN_LOGS)/correlation_final.log; exit 1; }
@@ -98,14 +101,14 @@ route-correlation:
 	grep -m1 "^FAIL route_correlation " $(OWN_LOGS)/route_correlation_fault.log
 
 utilization-check:
-	test -f $(MEASURE_RESULTS)/6_final.odb
+	test -f $(MEASURE_FINAL)/6_final.odb
 	mkdir -p $(OWN_LOGS)
-	UTILIZATION_DB=$(MEASURE_RESULTS)/6_final.odb UTILIZATION_MIN_PCT=$(UTILIZATION_MIN_PCT) \
+	UTILIZATION_DB=$(MEASURE_FINAL)/6_final.odb UTILIZATION_MIN_PCT=$(UTILIZATION_MIN_PCT) \
 	  UTILIZATION_MAX_PCT=$(UTILIZATION_MAX_PCT) $(OPENROAD_CHECK) scripts/utilization.tcl \
 	  > $(OWN_LOGS)/utilization.log 2>&1 || true
 	cat $(OWN_LOGS)/utilization.log
 	scripts/judge.sh $(OWN_LOGS)/utilization.log signoff/pending
-	if UTILIZATION_DB=$(MEASURE_RESULTS)/6_final.odb UTILIZATION_MIN_PCT=$(UTILIZATION_MIN_PCT) UTILIZATION_MAX_PCT=1 \
+	if UTILIZATION_DB=$(MEASURE_FINAL)/6_final.odb UTILIZATION_MIN_PCT=$(UTILIZATION_MIN_PCT) UTILIZATION_MAX_PCT=1 \
 	  $(OPENROAD_CHECK) scripts/utilization.tcl > $(OWN_LOGS)/utilization_fault.log 2>&1; then \
 	  echo "utilization check passed a limit of 1%"; exit 1; \
 	fi

@@ -112,6 +112,8 @@ source flow/scripts/clock_balance.tcl
 # Port budgets count from the mean of the finished tree, so the constraints are read again only now.
 set ::clock_tree_built 1
 source $::env(MRT_SDC)
+source flow/scripts/gate_latency.tcl
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SLACK_MARGIN)
 estimate_parasitics -placement
 
 # Setup repair covers the worst tenth of the failing endpoints. The tree leaves about 9,600 of them, most
