@@ -284,7 +284,13 @@ whatever other fetches are in flight. Once the response for its line has
 been accepted, the request is completed within 200 cycles, provided
 seg_ready and cpl_ready are high and the DMA engine answers at once. That
 line is not fetched again before the requests that waited on it have read
-it, even while the translation path is stalled. The block holds fetch_rsp_ready high outside reset
+it, even while the translation path is stalled, with one exception. L1 and L2
+are both 2-way and the L1 set is the low six bits of the L2 set, so while the
+translation path is stalled with two replays reserving both L1 ways of a set,
+at most two further fetched lines of the matching L2 sets can be kept. A third
+such line replaces one of them in L2, and the line replaced is fetched again
+when its requests look it up. Every request still completes with the right
+frames once the stall ends, and only host bandwidth is lost. The block holds fetch_rsp_ready high outside reset
 except in the cycle after each accepted response and, when the response's
 line is written into the caches, in the two cycles after that (at most three
 cycles per response).

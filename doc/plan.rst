@@ -330,12 +330,15 @@ The fetch ports are registered at the block boundary, because the host
 interface takes 500 ps of the cycle on both of them. A fetch is chosen from
 the entries, its root and line are read, and their sum enters a queue of two
 registers, the first of which drives fetch_req_valid, fetch_req_addr and
-fetch_req_id. fetch_req_ready reaches only the queue's two valid flops and the
-fetch counter event. The port register is loaded only while it is empty, so
-a fetch leaves at most every other cycle, which is also the rate of the three
-steps ahead of the queue. An entry counts its fetch as in flight from the
-edge on which the request enters the queue, since no response can come back
-before the request has left the port.
+fetch_req_id. fetch_req_ready reaches only the port's valid flop, a flag that
+marks a fetch as sent, and the fetch counter event. The port register is
+loaded only while it is empty, so a fetch leaves at most every other cycle,
+which is also the rate of the three steps ahead of the queue. An entry counts
+its fetch as in flight from the edge after the fetch has left the port, and
+not while it waits in the queue. A host that missed a core reset can return a
+stale response with the ID of a queued fetch, and that response must still be
+dropped as stale. A correct host answers one edge after the transfer at the
+earliest, when the entry is already in flight.
 
 A fetch response is taken into the response register on the accepting edge
 with no decode in front of it. In the next cycle its ID is looked up in the

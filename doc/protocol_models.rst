@@ -147,9 +147,11 @@ Miss protocol decisions
   can still miss, counting the one in the splitter and those between it and
   the tag compare. An entry counts as free only once it has taken its release.
   Replays need no credit, because a replay that misses again keeps its entry.
-* An entry counts its fetch as in flight from the step on which the fetch
-  enters the request queue. The host answers only after the fetch has left
-  the queue, so no response can find its entry still waiting to send.
+* The model counts an entry's fetch as in flight from the step on which the
+  fetch enters the request queue. Its host answers only fetches that have left
+  the queue, so this is the same as the RTL, which counts the fetch from the
+  edge after the port transfer so that a stale response to a queued fetch is
+  dropped. Stale responses are not modelled.
 * A miss entry stays allocated until the last segment of its replayed request
   has passed the tag compare.
 * A fill does not write an L1 set that is reserved for another entry's replay.
