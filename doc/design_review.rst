@@ -201,3 +201,47 @@ Testbench runs are named by their plusargs. The Murphi models are run by
        plan states (section Memories). Function is not affected.
      - Seen twice in about 17,000 fills over the twelve bench runs, by a
        monitor bound for the review. No directed bench case.
+   * - 23
+     - With the fetch ports registered, an entry counted its fetch as in
+       flight when the fetch entered the request queue. A host that missed a
+       core reset and holds fetch_req_ready low can return a stale response
+       with the ID of the queued fetch. It was taken as live, filled the
+       caches with the wrong line and sent a segment with a wrong physical
+       address, and the queued fetch later left for a request already done.
+     - moderate
+     - The entry counts its fetch as in flight from the edge after the port
+       transfer. A correct host answers one edge after the transfer at the
+       earliest, so no live response is missed.
+     - Bench case of a stale response to a queued fetch; it failed on the
+       first form of the change and passed on the frozen RTL
+   * - 24
+     - The Interface document promised that a line is never fetched again
+       before its waiting requests have read it, even while the translation
+       path is stalled. With both L1 ways of a set reserved for stalled
+       replays, a third and later line of the matching L2 sets goes to L2
+       only, and each such fill can replace another of them, which is then
+       fetched again (15 refetches in 600 stalled cycles). This holds for the
+       frozen RTL too.
+     - moderate
+     - The Interface document states the exception and that every request
+       still completes with the right frames. Keeping the promise would need
+       storage for woken lines beyond the two L2 ways, which the function
+       does not need.
+     - Bench case with five lines of one L2 set behind a stalled completion
+       port, checking data and completion
+   * - 25
+     - The plan said that fetch_req_ready reaches the queue's two valid flops.
+       It reaches the port's valid flop and the fetch event only.
+     - minor
+     - Text corrected (it now also reaches the flag that marks a fetch as
+       sent).
+     - Plan, Miss tracking
+   * - 26
+     - With the fetch response registered, the lookup of the filling entry by
+       the response ID and the L2 way choice over 256 sets shared one cycle,
+       the only path failing at global route in run 12a (-46.8 ps).
+     - serious
+     - The way choice has a cycle of its own. A live response is written one
+       cycle later and fetch_rsp_ready stays low for up to three cycles a
+       response, as the Interface document now states.
+     - Run 12 at global route and after extraction
