@@ -210,8 +210,10 @@ Testbench runs are named by their plusargs. The Murphi models are run by
        address, and the queued fetch later left for a request already done.
      - moderate
      - The entry counts its fetch as in flight from the edge after the port
-       transfer. A correct host answers one edge after the transfer at the
-       earliest, so no live response is missed.
+       transfer, and a response taken on the transfer edge is matched against
+       the fetch just sent. A stale response to a fetch that has left the
+       port is still taken as live, so the host channel is reset with the
+       core (row 8).
      - Bench case of a stale response to a queued fetch; it failed on the
        first form of the change and passed on the frozen RTL
    * - 24
@@ -245,3 +247,28 @@ Testbench runs are named by their plusargs. The Murphi models are run by
        cycle later and fetch_rsp_ready stays low for up to three cycles a
        response, as the Interface document now states.
      - Run 12 at global route and after extraction
+   * - 27
+     - With a fetch counted in flight only from the edge after the transfer,
+       a host that answers on the transfer edge itself had its response
+       dropped as stale, and the entry waited for ever.
+     - moderate
+     - The response lookup also matches the fetch sent on that edge.
+     - Bench case with a host that answers in the cycle it raises
+       fetch_req_ready
+   * - 28
+     - The Interface document promised that a fetch leaves within 100 cycles
+       of the request's acceptance whatever other fetches are in flight. A
+       request that waits for admission credit, with every miss entry held,
+       waits until an entry is freed.
+     - moderate
+     - The 100 cycles count from the edge on which the request enters the
+       translation path, and the credit wait is stated.
+     - Interface document, page-list fetches
+   * - 29
+     - The fetch ports follow core_rst_n only from the third core_clk edge
+       after it falls, through the reset synchronizer and the unit's reset
+       pipeline, and a transfer on those edges is lost.
+     - minor
+     - The Interface document states it. The engines and the host channel are
+       reset with the block (row 8).
+     - Interface document, resets

@@ -279,8 +279,11 @@ has ``MISS_ENTRIES`` fetch identifiers (16, identifiers 0 to 15), and no two
 fetches in flight share an identifier or a line. Responses may return in any
 order and with any delay. A request waits only on the fetches of its own lines.
 With fetch_req_ready high, the fetch of a line that is in neither cache and
-has no fetch in flight leaves within 100 cycles of the request's acceptance,
-whatever other fetches are in flight. Once the response for its line has
+has no fetch in flight leaves within 100 cycles of the edge on which the
+request enters the translation path, whatever other fetches are in flight.
+A request enters it on acceptance unless every miss entry is held or may be
+claimed by requests ahead of it, in which case it waits in front of the
+splitter until an entry is freed. Once the response for its line has
 been accepted, the request is completed within 200 cycles, provided
 seg_ready and cpl_ready are high and the DMA engine answers at once. That
 line is not fetched again before the requests that waited on it have read
@@ -503,10 +506,13 @@ register handshake to idle.
 A core reset (core_rst_n low) returns the core domain to its reset state.
 Every descriptor becomes invalid, both caches are cleared, every tag is
 closed, every miss entry is freed, the counters, RIGHTS_MASK, STATUS and
-STAGING are cleared, and a running command is abandoned. While the core
-domain is in reset, req_ready, pcpl_ready and fetch_rsp_ready are low,
-seg_valid, cpl_valid and fetch_req_valid are low, and core-domain register
-accesses are not acknowledged. RESET_STATE bit 0 reads 1 from about two
+STAGING are cleared, and a running command is abandoned. The core domain
+enters reset by the third core_clk edge after core_rst_n falls, because the
+reset passes the synchronizer and each unit's reset pipeline, and a transfer
+on those edges may be lost. While the core domain is in reset, req_ready,
+pcpl_ready and fetch_rsp_ready are low, seg_valid, cpl_valid and
+fetch_req_valid are low, and core-domain register accesses are not
+acknowledged. RESET_STATE bit 0 reads 1 from about two
 reg_clk cycles after core_rst_n falls to about two after the core domain
 leaves reset. A register access waiting on the core domain when it resets
 is carried out once after the reset ends, on the reset state, and then

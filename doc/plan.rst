@@ -335,10 +335,12 @@ marks a fetch as sent, and the fetch counter event. The port register is
 loaded only while it is empty, so a fetch leaves at most every other cycle,
 which is also the rate of the three steps ahead of the queue. An entry counts
 its fetch as in flight from the edge after the fetch has left the port, and
-not while it waits in the queue. A host that missed a core reset can return a
-stale response with the ID of a queued fetch, and that response must still be
-dropped as stale. A correct host answers one edge after the transfer at the
-earliest, when the entry is already in flight.
+not while it waits in the queue, so that a stale response with the ID of a
+queued fetch, from a host that missed a core reset, is dropped. A response
+taken on the edge of the transfer itself is matched against the fetch just
+sent. This covers queued fetches only. A stale response with the ID of a
+fetch that has left the port is taken as live, which is why the host channel
+must be reset with the core (Integration notes).
 
 A fetch response is taken into the response register on the accepting edge
 with no decode in front of it. In the next cycle its ID is looked up in the
