@@ -7,6 +7,7 @@ include flow/cts.mk
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/route_global.tcl
+export GLOBAL_ROUTE_SLEW_MARGIN = 20
 export PRE_DETAIL_ROUTE_TCL = flow/scripts/route_fill.tcl
 
 # final report
