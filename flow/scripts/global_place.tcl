@@ -1,2 +1,2 @@
-source flow/scripts/scan_stitch.tcl
 source flow/scripts/clock_gates.tcl
+source flow/scripts/scan_stitch.tcl

@@ -1,6 +1,6 @@
-# Scan chains are stitched once cells have places. Chain 15 takes every reg_clk flop, and chains 0 to 14
-# share the core_clk flops by vertical stripes, each run up and down in columns so that it ends at the
-# south edge, where the scan ports are.
+# Scan chains are stitched once cells have places and the clock gates are split. Chain 15 takes every
+# reg_clk flop, and chains 0 to 14 share the core_clk flops by vertical stripes, each run up and down in
+# columns so that it ends at the south edge, where the scan ports are.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set register_chain $::env(SCAN_REGISTER_CHAIN)
@@ -92,32 +92,88 @@ foreach inst [$block getInsts] {
   dict lappend domains $port [list {*}[centre $inst] $inst]
 }
 
-# snake through columns, upward in even columns and downward in odd ones
-proc snake {entries columns} {
+# The flops that one clock gate drives share a clock leaf and follow each other in a chain, as one unit at
+# their centre. A shift path between two leaves carries the derates of both uncommon clock branches, and
+# in run 11 every scan input that took a hold buffer was fed from another leaf.
+proc leaf {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set source [driver $net]
+  if {$source ne "NULL" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+    return [$net getName]
+  }
+  return [$flop getName]
+}
+
+proc units {entries} {
+  set members {}
+  foreach entry $entries {
+    dict lappend members [leaf [lindex $entry 2]] $entry
+  }
+  set result {}
+  foreach group [dict values $members] {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+    lappend result [list $x $y $group]
+  }
+  return $result
+}
+
+# snake through columns, upward in even columns and downward in odd ones, and within a unit from each flop
+# to the nearest one left
+proc snake {units columns} {
   set ordered {}
-  set by_x [lsort -integer -index 0 $entries]
+  set by_x [lsort -integer -index 0 $units]
   set count [llength $by_x]
+  set x 0
+  set y 0
   for {set column 0} {$column < $columns} {incr column} {
+    set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
     set slice [lrange $by_x [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]
-    set slice [lsort -integer -index 1 [expr {$column % 2 ? "-decreasing" : "-increasing"}] $slice]
-    lappend ordered {*}[lmap entry $slice {lindex $entry 2}]
+    foreach unit [lsort -integer -index 1 $direction $slice] {
+      set left [lindex $unit 2]
+      while {[llength $left]} {
+        set best 0
+        set best_distance -1
+        for {set index 0} {$index < [llength $left]} {incr index} {
+          lassign [lindex $left $index] member_x member_y
+          set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+          }
+        }
+        lassign [lindex $left $best] x y flop
+        lappend ordered $flop
+        set left [lreplace $left $best $best]
+      }
+    }
   }
   return $ordered
 }
 
-set groups [dict create $register_chain [snake [dict get $domains reg_clk] $columns]]
-set core_flops [lsort -integer -index 0 [dict get $domains core_clk]]
-set core_count [llength $core_flops]
-set core_chains [expr {$chains - 1}]
-set chain 0
-for {set stripe 0} {$stripe < $core_chains} {incr stripe} {
-  if {$chain == $register_chain} {
-    incr chain
+set groups [dict create $register_chain [snake [units [dict get $domains reg_clk]] $columns]]
+set core_chains {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {$chain != $register_chain} {
+    lappend core_chains $chain
   }
-  set slice [lrange $core_flops [expr {$stripe * $core_count / $core_chains}] [expr {($stripe + 1) * $core_count / $core_chains - 1}]]
-  dict set groups $chain [snake $slice $columns]
-  incr chain
 }
+
+# stripes of whole units, cut where the flop count reaches each chain's share
+set core_count [llength [dict get $domains core_clk]]
+set stripe 0
+set taken 0
+set slice {}
+foreach unit [lsort -integer -index 0 [units [dict get $domains core_clk]]] {
+  lappend slice $unit
+  incr taken [llength [lindex $unit 2]]
+  if {$stripe < [llength $core_chains] - 1 && $taken >= ($stripe + 1) * $core_count / [llength $core_chains]} {
+    dict set groups [lindex $core_chains $stripe] [snake $slice $columns]
+    incr stripe
+    set slice {}
+  }
+}
+dict set groups [lindex $core_chains $stripe] [snake $slice $columns]
 
 # the net that a port's buffer, if any, drives or takes
 proc port_net {name} {
@@ -169,6 +225,52 @@ dict for {chain flops} [lsort -stride 2 -integer -index 0 $groups] {
   lappend lengths "$chain:[llength $ordered]"
 }
 
+# Every scan port gets a buffer of its own beside it. The flow buffered the ports before the chains were
+# stitched, when the scan inputs drove nothing and ties drove the scan outputs, so it left them bare. The
+# buffers are made in the database, since insert_buffer stops on the parasitics estimated before this hook.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core_bottom [[$block getCoreArea] yMin]
+set buffered 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  foreach direction {in out} {
+    set bterm [$block findBTerm "scan_${direction}\[$chain\]"]
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master scan_${direction}_buffer_$chain]
+    set buffered_net [odb::dbNet_create $block scan_${direction}_buffered_$chain]
+    if {$direction eq "in"} {
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $buffered_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered_net
+    } else {
+      $bterm connect $buffered_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered_net
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax] - [$buffer_master getWidth]) / 2}] $core_bottom
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+}
+
+# each scan port on a net of its own with one buffer
+foreach bterm [$block getBTerms] {
+  if {![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] != 1 || ![regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    error "scan port [$bterm getName] meets [llength $iterms] pins and no buffer of its own"
+  }
+}
+
 # ties that drove the scan outputs
 foreach inst [$block getInsts] {
   if {[string match TIE* [[$inst getMaster] getName]]} {
@@ -183,3 +285,4 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 902 "Scan chains stitched, lengths by chain: [join $lengths]"
+utl::info FLW 903 "$buffered scan ports buffered after stitching"
