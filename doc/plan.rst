@@ -666,6 +666,74 @@ wires nor a clock tree, and its drift includes the clock insertion delay.
 The next run takes the measured margins. The per-layer table fitted to run
 11's extraction is kept in flow/rc_table.tcl and is used from the same run.
 
+Scan and repair
+---------------
+
+Every register except those of the reset synchronizers is a scan flop
+(SDFH) from the floorplan on, with its scan enable on scan_en. The chains
+are stitched after global placement, once the clock gates have been split.
+Chain 15 takes the 85 reg_clk flops, and chains 0 to 14 share the core_clk
+flops in vertical stripes of about 585 flops, each run up and down in four
+columns so that it ends at the south edge, where the scan ports are. A
+synchronizer's second stage follows its first.
+
+The flops of one clock gate copy share a clock leaf and are stitched one
+after another, from each flop to the nearest one left. A shift path between
+two leaves is timed with the derates of both clock branches below their
+common point, and a direct connection from QN to SI cannot cover them. In
+run 11, whose chains followed the placement alone, 2,398 scan inputs took
+hold buffers, and every one of them was fed from a flop on another leaf.
+Grouping by leaf takes the changes of leaf along the chains from 6,604 to
+2,721 on run 11's placement, and the chain wiring from 16.7 mm to 27.3 mm.
+
+The hold buffers of run 11's clock-tree stage fall into these classes, each
+buffer by the worst hold path through it. One buffer could not be traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Endpoints
+     - Cause
+   * - scan shift, QN to SI
+     - 2,712
+     - 2,260
+     - neighbours on different clock leaves
+   * - macro write data
+     - 1,901
+     - 657
+     - the macros' 50 ps hold time on wd_in
+   * - input ports
+     - 1,477
+     - 439
+     - the 0 ps minimum input delay, counted from the mean clock arrival
+   * - register to register
+     - 258
+     - 200
+     - short paths between leaves
+   * - reset, scan_en
+     - 0
+     - 0
+     -
+
+From one placement of the frozen netlist, the clock-tree stage inserted
+4,031 hold buffers with the chains grouped by leaf, and 6,102 once the same
+placed database was stitched again in placement order. The scan inputs with
+a hold buffer went from 2,347 to 495.
+
+Every scan port has a BUFx2 of its own, placed beside the port in the
+first row. The flow buffers the ports before the chains exist, when the scan
+inputs drive nothing, so the stitching step adds these buffers.
+
+Slew and capacitance are repaired after placement and again on the
+global-route wires, where slew is held to 80% of its 320 ps limit
+(GLOBAL_ROUTE_SLEW_MARGIN). In run 11 the extracted slew came out up to 22%
+above the global-route estimate on nets of 70 to 130 um that leave the north
+macro band, and 18 pins that lay between 281 and 319 ps at global route
+failed after extraction. Hold is repaired after the clock tree and again
+after global route, to 10 ps.
+
 Timing budgets
 --------------
 
