@@ -154,26 +154,17 @@ Per-layer R and C
 -----------------
 
 Before extraction, wires are timed with a resistance and a capacitance per
-unit length on each of M1 to M7. ``make rc-table`` fits them to the
-extraction of a finished run and writes ``flow/rc_table.tcl``. The flow reads
-the table once ``LAYER_PARASITICS_FILE`` in flow/config.mk names it, and uses
-the platform's ``setRC.tcl`` until then. Run 11 was timed with the
-platform's table. The requirement on the table is the Plan's (section Flow
-set-up): the median global-route path delay of the 200 worst setup paths
-must lie within 5% of the extracted delay, which ``make route-correlation``
-measures.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - error of net resistance against extraction, median by layer
-     - see the plan, RC table
-   * - error of net capacitance against extraction, median by layer
-     - see the plan, RC table
-   * - global-route against extracted delay, with the fitted table
-     - see the plan, RC table
+unit length on each of M1 to M7, from ``flow/rc_table.tcl``, which
+``LAYER_PARASITICS_FILE`` in flow/config.mk names. ``make rc-table`` fits the
+table to the extraction of a finished run and writes the file. Resistance is
+fitted on the global router's own wire lengths less its vias, and
+capacitance on the routed lengths. The error of each layer against
+extraction, and why a per-layer capacitance cannot follow the coupling to
+each net's neighbours, are given in the Plan (section Parasitics before
+extraction). The requirement on the table is that the median global-route
+path delay of the 200 worst setup paths lies within 5% of the extracted
+delay, which ``make route-correlation`` measures on every full run. Note that
+ORFS's detailed placement step always loads the platform's table.
 
 M8 and M9 carry no signal, and the platform gives them no resistance. The
 final report sets the extraction rules' values on them
@@ -184,11 +175,15 @@ Stage margins
 
 Every stage repairs setup to a margin equal to the drift measured from that
 stage to the extracted, routed result. Synthesis takes its margin as a
-shorter mapping period (``ABC_CLOCK_PERIOD_IN_PS``), and placement, the clock
-tree and global routing take theirs as ``SETUP_SLACK_MARGIN``. The margins in
-use, the drift that run 11 measured and the statistic behind it are given in
-the Plan (section Flow set-up). A new block starts from the Plan's first
-margins and measures its own drift with ``make stage-drift`` after its first
+shorter mapping period (``ABC_CLOCK_PERIOD_IN_PS``). Placement, the clock
+tree and global routing take ``PLACE_SLACK_MARGIN``, ``CTS_SLACK_MARGIN`` and
+``GRT_SLACK_MARGIN``, which their hooks copy into ``SETUP_SLACK_MARGIN`` for
+the flow's repair. Before the tree, registers behind a clock gate are timed
+``CLOCK_GATE_LATENCY_PS`` late by ``gate_latency.tcl``, so that placement sees
+the delay of the gate. The statistic, the drift measured and the margins in
+use are given in the Plan (section Stage margins). A new block starts from
+margins of 10% for synthesis and 5% for the other stages and measures its own
+drift with ``make stage-drift`` and ``make drift-classes`` after its first
 full run.
 
 Clock tree
@@ -212,7 +207,11 @@ insertion delay and 80 ps of skew at the registers.
    fed from the register-tree net whose arrival comes nearest the
    registers' mean. ``clock_balance.tcl`` then puts a BUFx4 in front of
    every register clocked more than 70 ps before the latest one
-   (``CLOCK_BALANCE_PS``).
+   (``CLOCK_BALANCE_PS``), and holds every register that captures from an
+   input port or launches to an output port within a window about the
+   registers' mean arrival, by moving it or its clock gate to another leaf
+   or by a buffer. The arrivals are read from OpenSTA's timing graph
+   (``clock_arrival.tcl``).
 #. The constraints are read again against the built tree, so that the port
    budgets count from its mean arrival, and setup and hold are repaired.
 

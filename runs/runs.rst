@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run is the full-size design at 0.909 ns on eight threads. Figures are at
+Every run is the full-size design at 0.909 ns on eight threads unless its row
+says otherwise. Figures are at
 the slow corner with 5% derates and 27 ps uncertainty, ideal clocks before the
 clock tree. Hold is at the fast corner. Run 11's figures are those of the
 sign-off command on the extracted layout. A dash means the stage did not reach
@@ -130,6 +131,26 @@ the measurement.
      - 0 router violations, DRC pass
      - 6,319 synthesized, 7,902 final
      - :doc:`first_full_pass_run11`
+   * - 12a
+     - 4815ebe
+     - global route (fetch ports registered, seven threads)
+     - -46.8 (global route), -19.6 (clock tree)
+     - -47 (global route)
+     - +1.7 (global route)
+     - 0 (global route)
+     - \-
+     - 50,844 cells synthesized, 6,215 hold buffers
+     - :doc:`fetch_boundary_run12`
+   * - 12b
+     - 67f2a50
+     - global route (L2 way choice in its own cycle, new power grid)
+     - +23.5 (global route), +50.7 (clock tree)
+     - 0
+     - -3.1 before hold repair (global route)
+     - 0 (global route)
+     - \-
+     - 50,532 cells synthesized, 6,583 hold buffers
+     - :doc:`fetch_boundary_run12`
 
 Changes tried on a few stages without a full run are recorded apart:
 :doc:`register_names`.
