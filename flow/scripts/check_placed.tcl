@@ -27,7 +27,11 @@ read_sdc $::env(CHECK_SDC)
 result sdc [expr {![llength $unmatched]}] "$::env(CHECK_SDC): [llength $unmatched] queries match nothing [lrange $unmatched 0 4]"
 
 # every endpoint constrained, in both modes
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 set report [exec mktemp]
 tee -quiet -file $report {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks}

@@ -2,7 +2,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Timing is on the extraction that the final report wrote. Extracting in this session drops the router's

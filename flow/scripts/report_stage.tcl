@@ -2,7 +2,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(REPORT_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
 # ideal clocks before the tree, the built tree after it
 if {$stage eq "3_place"} {
