@@ -1310,8 +1310,11 @@ model. Its runs are selected by plusargs.
      - every miss entry in turn waiting on a held fetch while a later miss
        decides, a waiting lookup swept over the fill of its line, three
        lines of one set filled while the completion port stalls the
-       translation path, and an L2 hit swept over the fill of another line,
-       in another set and in its own L2 set
+       translation path, four and five lines of one L1 and L2 set answered
+       under that stall (a further line may be fetched again only once a
+       third one has been answered while both L1 ways are reserved), and an
+       L2 hit swept over the fill
+       of another line, in another set and in its own L2 set
    * - test=merge
      - cpl_ready held low while final partial completions stream, tags 2k
        and 2k+1 back to back, a segment count written while the sibling is
@@ -1326,7 +1329,9 @@ model. Its runs are selected by plusargs.
        stale partial completion, and an access in the first cycle after, a
        stale fetch response valid from inside the reset or from each of the
        first seven edges after it, and a core reset asserted in each of the
-       eight cycles from the one before a fetch response is taken
+       eight cycles from the one before a fetch response is taken, and a
+       stale response with the ID of a fetch that waits at the port, 40, 1
+       and 0 edges before the fetch leaves
    * - test=reset_reg
      - register reset alone in each cycle of a register transfer, and an
        access in the first cycle after
