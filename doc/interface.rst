@@ -277,7 +277,9 @@ Page-list fetches
 A line missing from both caches is fetched with one fetch request. The block
 has ``MISS_ENTRIES`` fetch identifiers (16, identifiers 0 to 15), and no two
 fetches in flight share an identifier or a line. Responses may return in any
-order and with any delay. A request waits only on the fetches of its own lines.
+order and with any delay, from the edge on which the fetch request is
+transferred onwards. A response accepted on that same edge answers that
+fetch. A request waits only on the fetches of its own lines.
 With fetch_req_ready high, the fetch of a line that is in neither cache and
 has no fetch in flight leaves within 100 cycles of the edge on which the
 request enters the translation path, whatever other fetches are in flight.
