@@ -1436,15 +1436,45 @@ drain and invalidate with two entries. The merge model (model/mrt_merge.m) follo
 by cycle with a queue of two. Their sizes, what they leave out and what they
 found are given in the Protocol models document.
 
-One control mutant survives the bench: the enable that moves a miss entry
-from LOOKUP to LEVEL2 in mrt_miss held off. Sign-off reports it at the reset
-branch of the entry state register (reset_pipe[1] stuck at 0), and the
-mutated netlist shows it as the LEVEL2 assignment of entry 2 held off. The
-two states are told apart only by the lookup start and pick logic, which
-never looks at an entry while its own L2 lookup is in progress, and the entry
-leaves both states on the same edges, so no port can see the change. The
-tool's proof did not finish within its time limit, so this rests on reading
-the RTL and the mutated netlist.
+Two control mutants survive the bench, and neither changes a port.
+
+The first is the enable that moves a miss entry from LOOKUP to LEVEL2 in
+mrt_miss held off. Sign-off reports it at the reset branch of the entry state
+register (reset_pipe[1] stuck at 0), and the mutated netlist shows it as the
+LEVEL2 assignment of entry 2 held off. The two states are told apart only by
+the lookup start and pick logic, which never looks at an entry while its own
+L2 lookup is in progress, and the entry leaves both states on the same
+edges, so no port can see the change.
+
+The second is a lost clear of COUNT_COMPLETIONS. Sign-off reports it at the
+counter clear in mrt_csr_core (reset_delay[1] stuck at 1), and the mutated
+netlist shows it as the increment enable of counter 2 no longer gated by the
+unit reset. The counters are written by a clear port and then an increment
+port, and the later port wins, so on an edge where the unit reset is low and
+the registered completion event is high, the counter is incremented instead
+of cleared. All 32 bits are affected. The change is not visible at the ports
+for the following reasons.
+
+#. The registered events are cleared on the first edge of a unit reset, so
+   only that edge can differ. The completion event must have been registered
+   on the edge before it, with the unit out of reset.
+#. On the second edge of the unit reset the registered event is 0 and the
+   counter is cleared as before.
+#. The unit reset is the synchronized core reset two edges later. With
+   test_mode low the synchronizer releases through two flops, so even a
+   glitch on core_rst_n keeps it low for at least two edges. A core reset of
+   the minimum length keeps it low for about 44.
+#. The register crossing is held in reset with the unit, so no access reads
+   a counter while the core domain is in reset.
+
+The change shows only when the unit reset is low for exactly one edge, which
+needs test_mode to fall for one core_clk cycle while core_rst_n is low. That
+is outside functional use, where test_mode is 0, and below the minimum reset
+pulse, for which the Interface document promises nothing. Every bench run
+prints the same lines with and without this mutant.
+
+The tool's proof finished for neither mutant within its time limit, so both
+rest on reading the RTL and the mutated netlist.
 
 Sign-off runs the bench on the RTL and the netlists, measures coverage and
 mutants, and checks equivalence and the clock-domain crossings. Mutants are
