@@ -190,7 +190,7 @@ $(FLOW_WORK)/eco.hash: FORCE
 $(ECO_STAMP): $(FLOW_WORK)/eco.hash
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
-	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_PORT_CLOCK_PS=20 ECO_SETUP_MARGIN_PS=10 \
+	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_PORT_CLOCK_PS=20 ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=2 \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@

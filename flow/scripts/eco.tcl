@@ -76,11 +76,12 @@ dict for {net pins} $early {
 utl::info FLW 941 [format "ECO: mean register clock %.1f ps, %d port registers on %d leaves held back" $mean \
   [llength [concat {*}[dict values $early]]] $count]
 
-# The last slew and setup misses are repaired to a margin of their own, since the drift from here to sign-off
-# is that of one extraction against another. Hold keeps the flow's margin.
+# The last slew, setup and hold misses are repaired to margins of their own, since the drift from here to
+# sign-off is that of one extraction against another. With the flow's hold margin, run 12's ECO added 157
+# hold buffers to a database whose hold was already met, and their neighbours lost pin access (DRT-1231).
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
 # Cells of the start stay where they are while the new and resized ones are legalized.
 set locked {}
@@ -111,6 +112,54 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# A new cell can take the access points of its neighbours' pins, and detailed routing then stops with
+# DRT-1231 on nets that were not touched. The signal nets of every cell beside a new or changed one are
+# routed again too, and the clock nets keep their wires.
+set bin 5000
+set bins {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name] || [dict get $start $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    lappend changed $inst
+  }
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - 1000}]
+  set right [expr {[$box xMax] + 1000}]
+  set bottom [expr {[$box yMin] - 300}]
+  set top [expr {[$box yMax] + 300}]
+  for {set x [expr {$left / $bin - 1}]} {$x <= $right / $bin} {incr x} {
+    for {set y [expr {$bottom / $bin - 1}]} {$y <= $top / $bin} {incr y} {
+      if {![dict exists $bins $x,$y]} {
+        continue
+      }
+      foreach other [dict get $bins $x,$y] {
+        set near [$other getBBox]
+        if {[$near xMax] < $left || [$near xMin] > $right || [$near yMax] < $bottom || [$near yMin] > $top} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"
+              && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr neighbours
+          }
+        }
+      }
+    }
+  }
+}
+utl::info FLW 942 "ECO: [llength $changed] new or changed cells, $neighbours nets of their neighbours"
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
