@@ -76,6 +76,162 @@ dict for {net pins} $early {
 utl::info FLW 941 [format "ECO: mean register clock %.1f ps, %d port registers on %d leaves held back" $mean \
   [llength [concat {*}[dict values $early]]] $count]
 
+# Clock nets whose wires must be routed again, besides those of new and changed cells
+set rewired {}
+
+# Register clock pins on nets with no clock gate above them, by net, as {x y arrival}. A register, or a clock
+# gate, is moved to another such net near it whose registers arrive when it should. Gated nets are never
+# candidates, since a register on one would take that gate's enable.
+proc ungated {net} {
+  global ungated_nets
+  set name [$net getName]
+  if {![dict exists $ungated_nets $name]} {
+    set driver [$net getFirstOutput]
+    if {[llength [$net getBTerms]]} {
+      set free 1
+    } elseif {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set free 0
+    } else {
+      set free [ungated [[[$driver getInst] findITerm A] getNet]]
+    }
+    dict set ungated_nets $name $free
+  }
+  return [dict get $ungated_nets $name]
+}
+
+set ungated_nets {}
+set leaf_sinks {}
+dict for {name entry} $arrivals {
+  lassign $entry pin arrival
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {![ungated $net]} {
+    continue
+  }
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend leaf_sinks [$net getName] [list $x $y $arrival]
+}
+
+proc move_clock_pin {iterm wanted reason} {
+  global leaf_sinks rewired
+  set block [ord::get_db_block]
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  dict for {name sinks} $leaf_sinks {
+    if {$name eq [[$iterm getNet] getName]} {
+      continue
+    }
+    set near {}
+    foreach sink $sinks {
+      lassign $sink sink_x sink_y arrival
+      if {abs($sink_x - $x) + abs($sink_y - $y) < 25000} {
+        lappend near $arrival
+      }
+    }
+    if {![llength $near]} {
+      continue
+    }
+    set error [expr {abs([lindex [lsort -real $near] [expr {[llength $near] / 2}]] - $wanted)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $name]
+    }
+  }
+  if {$best eq "" || [lindex $best 0] > 10.0} {
+    utl::warn FLW 945 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($reason): no clock net near it arrives within 10 ps of [format %.1f $wanted] ps"
+    return 0
+  }
+  set old [$iterm getNet]
+  set new [$block findNet [lindex $best 1]]
+  $iterm disconnect
+  $iterm connect $new
+  dict set rewired [$old getName] $old
+  dict set rewired [$new getName] $new
+  utl::info FLW 946 [format "%s/%s (%s) moved from %s to %s, about %.1f ps from the %.1f ps wanted" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $reason [$old getName] [$new getName] [lindex $best 0] $wanted]
+  return 1
+}
+
+# Port registers clocked more than ECO_PORT_CLOCK_PS after the mean move to an earlier net, or their clock
+# gate does. Sign-off holds port registers within 5% of the period of the mean, and run 12's tree put the
+# fetch response registers 52 ps after it.
+set late 0
+set moved_gates {}
+dict for {name entry} $arrivals {
+  lassign $entry pin arrival
+  if {![dict exists $port_registers $name] || $arrival <= $mean + $::env(ECO_PORT_CLOCK_PS)} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set gate [$driver getInst]
+    if {[dict exists $moved_gates [$gate getName]]} {
+      continue
+    }
+    dict set moved_gates [$gate getName] 1
+    set gate_clock [$gate findITerm CLK]
+    set gate_arrival [clock_arrival [get_pins [$gate getName]/CLK] core_clk slow]
+    incr late [move_clock_pin $gate_clock [expr {$gate_arrival - ($arrival - $mean)}] "port register [format %.1f $arrival] ps"]
+  } else {
+    incr late [move_clock_pin $iterm $mean "port register [format %.1f $arrival] ps"]
+  }
+}
+
+# A register clock pin far from its net's driver gets a slow edge. Each one over ECO_CLOCK_SLEW_PS moves to a
+# net near it that arrives as it does now.
+set slow_clocks 0
+dict for {name entry} $arrivals {
+  lassign $entry pin arrival
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $::env(ECO_CLOCK_SLEW_PS) && [ungated [[sta::sta_to_db_pin $pin] getNet]]} {
+    incr slow_clocks [move_clock_pin [sta::sta_to_db_pin $pin] $arrival "clock slew [format %.1f $slew] ps"]
+  }
+}
+utl::info FLW 947 "ECO: $late late port registers or their gates and $slow_clocks slow clock pins moved to other nets"
+
+# Data nets over ECO_SLEW_PS at the extracted wires get a buffer beside the loads that are over. The flow's
+# repair estimates these nets from their placement and passed them, while the extracted scan enable of the
+# east clock gates reached 391 ps against the 320 ps limit in run 12.
+set slew_report [exec mktemp]
+set_max_transition $::env(ECO_SLEW_PS) [current_design]
+tee -quiet -file $slew_report {report_check_types -max_slew -violators}
+set channel [open $slew_report]
+set slow_loads {}
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [sta::sta_to_db_pin $pin]
+  set net [$net getNet]
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  dict set slow_loads [$net getName] $name 1
+}
+close $channel
+file delete $slew_report
+set count 0
+dict for {net names} $slow_loads {
+  set pins [get_pins [dict keys $names]]
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
+  insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $::env(ECO_SLEW_CELL) -location [list $x $y] \
+    -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+  incr count
+}
+utl::info FLW 948 "ECO: $count buffers on [dict size $slow_loads] nets over [format %.0f $::env(ECO_SLEW_PS)] ps"
+
 # The last slew, setup and hold misses are repaired to margins of their own, since the drift from here to
 # sign-off is that of one extraction against another. With the flow's hold margin, run 12's ECO added 157
 # hold buffers to a database whose hold was already met, and their neighbours lost pin access (DRT-1231).
@@ -111,6 +267,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+dict for {name net} $rewired {
+  dict set touched $name $net
 }
 
 # A new cell can take the access points of its neighbours' pins, and detailed routing then stops with
