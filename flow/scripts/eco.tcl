@@ -47,7 +47,7 @@ foreach path_end [find_timing_paths -from $data_inputs -path_delay max -group_pa
   if {![$pin is_top_level_port]} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[string match SDF* [[$inst getMaster] getName]]} {
-      dict set port_registers [$inst getName]/CLK 1
+      dict set port_registers [get_full_name [$pin instance]]/CLK 1
     }
   }
 }
@@ -112,7 +112,7 @@ dict for {name entry} $arrivals {
   dict lappend leaf_sinks [$net getName] [list $x $y $arrival]
 }
 
-proc move_clock_pin {iterm wanted reason} {
+proc move_clock_pin {iterm wanted tolerance reason} {
   global leaf_sinks rewired
   set block [ord::get_db_block]
   lassign [[$iterm getInst] getLocation] x y
@@ -136,8 +136,8 @@ proc move_clock_pin {iterm wanted reason} {
       set best [list $error $name]
     }
   }
-  if {$best eq "" || [lindex $best 0] > 10.0} {
-    utl::warn FLW 945 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($reason): no clock net near it arrives within 10 ps of [format %.1f $wanted] ps"
+  if {$best eq "" || [lindex $best 0] > $tolerance} {
+    utl::warn FLW 945 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ($reason): no clock net near it arrives within $tolerance ps of [format %.1f $wanted] ps"
     return 0
   }
   set old [$iterm getNet]
@@ -171,20 +171,20 @@ dict for {name entry} $arrivals {
     dict set moved_gates [$gate getName] 1
     set gate_clock [$gate findITerm CLK]
     set gate_arrival [clock_arrival [get_pins [$gate getName]/CLK] core_clk slow]
-    incr late [move_clock_pin $gate_clock [expr {$gate_arrival - ($arrival - $mean)}] "port register [format %.1f $arrival] ps"]
+    incr late [move_clock_pin $gate_clock [expr {$gate_arrival - ($arrival - $mean)}] 10.0 "port register [format %.1f $arrival] ps"]
   } else {
-    incr late [move_clock_pin $iterm $mean "port register [format %.1f $arrival] ps"]
+    incr late [move_clock_pin $iterm $mean 10.0 "port register [format %.1f $arrival] ps"]
   }
 }
 
 # A register clock pin far from its net's driver gets a slow edge. Each one over ECO_CLOCK_SLEW_PS moves to a
-# net near it that arrives as it does now.
+# net near it that arrives within 35 ps of it, which the timing repair below then sees.
 set slow_clocks 0
 dict for {name entry} $arrivals {
   lassign $entry pin arrival
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   if {$slew > $::env(ECO_CLOCK_SLEW_PS) && [ungated [[sta::sta_to_db_pin $pin] getNet]]} {
-    incr slow_clocks [move_clock_pin [sta::sta_to_db_pin $pin] $arrival "clock slew [format %.1f $slew] ps"]
+    incr slow_clocks [move_clock_pin [sta::sta_to_db_pin $pin] $arrival 35.0 "clock slew [format %.1f $slew] ps"]
   }
 }
 utl::info FLW 947 "ECO: $late late port registers or their gates and $slow_clocks slow clock pins moved to other nets"
