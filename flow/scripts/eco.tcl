@@ -249,6 +249,18 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+
+# New cells keep a site clear on either side. Abutted to a flop, a new buffer took the access point of the
+# flop's scan enable pin, and detailed routing stopped with DRT-1231 in both ECO runs of run 12.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  }
+}
+if {[llength $new_cells]} {
+  set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
