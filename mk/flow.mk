@@ -164,9 +164,8 @@ cell-check: final
 	grep -m1 "^FAIL cells:slvt_share " $(OWN_LOGS)/cells_fault.log
 
 route-picture: final
-	PICTURE_STAGE=6_final $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_final
-	$(PYTHON_EXE) flow/scripts/picture.py $(FLOW_WORK)/reports/asap7/mrt/eco/6_final_boxes.txt \
-	  $(FLOW_WORK)/reports/asap7/mrt/eco/6_final.png
+	PICTURE_STAGE=6_final $(ORFS) run RUN_SCRIPT=flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_final
+	$(PYTHON_EXE) flow/scripts/picture.py $(FLOW_REPORTS)/6_final_boxes.txt $(FLOW_REPORTS)/6_final.png
 
 # the routed design through every check of both modes, then the own checks and the hand-off views
 signoff: final
@@ -177,10 +176,11 @@ signoff: final
 	exit $$status
 
 # The last violations of the routed database are repaired as a variant of their own, whose final report
-# and GDS the flow writes as for the base run. Its database is the one that sign-off and the own checks
-# judge. It is made again when its script or the routed database changes.
+# and GDS the flow writes as for the base run. It is made again when its script or the routed database
+# changes. Its detailed routing stopped with DRT-1231 in each of run 12's three attempts, so make signoff
+# judges the routed database itself (FINAL_RESULTS) until the stage routes.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/mrt/eco
-FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_RESULTS = $(FLOW_RESULTS)
 ECO_STAMP = $(FLOW_WORK)/eco.stamp
 
 $(FLOW_WORK)/eco.hash: FORCE
@@ -200,7 +200,7 @@ eco: finish
 	$(MAKE) --no-print-directory $(ECO_STAMP)
 
 # the database that make signoff ends with
-final: eco
+final: finish
 
 # the same path classes on a later stage's database, such as report-4_cts or report-5_1_grt
 report-%: $(FLOW_TECHNOLOGY)
