@@ -1399,9 +1399,10 @@ model. Its runs are selected by plusargs.
        stale partial completion, and an access in the first cycle after, a
        stale fetch response valid from inside the reset or from each of the
        first seven edges after it, and a core reset asserted in each of the
-       eight cycles from the one before a fetch response is taken, and a
-       stale response with the ID of a fetch that waits at the port, 40, 1
-       and 0 edges before the fetch leaves
+       eight cycles from the one before a fetch response is taken, a stale
+       response with the ID of a fetch that waits at the port, 40 and 1
+       edges before the fetch leaves, and a host that answers a fetch on the
+       edge it leaves the port
    * - test=reset_reg
      - register reset alone in each cycle of a register transfer, and an
        access in the first cycle after
