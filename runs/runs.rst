@@ -151,6 +151,16 @@ the measurement.
      - \-
      - 50,532 cells synthesized, 6,583 hold buffers
      - :doc:`fetch_boundary_run12`
+   * - 12
+     - 95d716d
+     - GDS, full sign-off run in both modes; ECO stage stopped (DRT-1231)
+     - +3.6 (extracted)
+     - 0 (extracted)
+     - +2.5 (extracted)
+     - 0 (global route)
+     - 0 router violations, DRC pass
+     - 50,605 cells synthesized, 7,875 final, 4,627 hold buffers
+     - :doc:`fetch_boundary_run12`
 
 Changes tried on a few stages without a full run are recorded apart:
 :doc:`register_names`.
