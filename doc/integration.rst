@@ -9,9 +9,9 @@ copy has its own neighbours, clocks and resets. The ports and registers are
 specified in the Interface document, and the budgets and the floorplan in
 the Plan.
 
-The figures below are those of run 11 in the run records, the first full
-pass of the frozen RTL, and are to be replaced by those of the final run.
-The block is not signed off (see Sign-off status).
+The clock figures below are those of run 12 in the run records, the
+database of release 1.0, and the other figures are run 11's where a section
+says so. The block is not signed off (see Sign-off status).
 
 Clocks
 ------
@@ -23,7 +23,7 @@ host interface's registers on the fetch channel are clocked at that delay
 too, or the difference is taken from the channel's budget. The earliest and
 latest register give the range of the block's own tree around that mean.
 
-.. list-table:: core_clk insertion delay at the registers, run 11
+.. list-table:: core_clk insertion delay at the registers, run 12
    :header-rows: 1
 
    * - Corner
@@ -33,30 +33,32 @@ latest register give the range of the block's own tree around that mean.
      - Skew (ps)
      - Macro clock pins (ps)
    * - SS
-     - 301.4
-     - 273.1
-     - 345.8
-     - 72.7
-     - 310.8 to 336.5
+     - 299.4
+     - 266.5
+     - 351.2
+     - 84.7
+     - 311.3 to 362.0
    * - TT
-     - 222.1
-     - 200.2
-     - 262.7
-     - 62.5
+     - 220.2
+     - not measured
+     - not measured
+     - not measured
      - not measured
    * - FF
-     - 177.6
-     - 159.5
-     - 215.9
-     - 56.4
-     - 182.6 to 202.2
+     - 175.7
+     - 159.1
+     - 217.2
+     - 58.1
+     - 185.0 to 223.3
 
 Each register's arrival is taken midway between its early and late latency,
 with the functional constraints (5% derates, BUFx2 driving the clock port)
 on the extracted database, as the clock-tree check measures it. The limits
-are 350 ps of insertion delay and 80 ps of skew (Plan, section Clock tree).
-The mean and the TT row were measured on run 11's database for these notes,
-and the rest is the clock-tree check's report of run 11.
+are 350 ps of insertion delay and 80 ps of skew (Plan, section Clock tree),
+and run 12 misses both at SS, by 1.2 and 4.7 ps, through one late group of
+fetch response registers and one early register (run records, run 12). The
+means are the sign-off command's clock arrival figures of run 12, and the
+rest is the clock-tree check's report of run 12.
 
 reg_clk is 200 MHz and asynchronous to core_clk. Its 87 registers arrive at
 113.2 ps on average at SS (96.4 to 122.5), 82.2 ps at TT (70.4 to 89.0) and
@@ -396,7 +398,7 @@ The tolerance of setup and hold covers the rounding of the written model.
 That of the outputs allows for the model's simplification of the driver's
 load where the wire from the output buffer to the pin is short.
 
-.. list-table:: check of the views of run 11
+.. list-table:: check of the views of run 12
    :header-rows: 1
 
    * - Model
@@ -409,47 +411,43 @@ load where the wire from the output buffer to the pin is short.
      - 940
      - 938
      - 398
-     - 38 outputs
-     - -16.2 ps, scan_out[12]
+     - 6 arcs
+     - -4.6 ps, fetch_req_id[3]
    * - TT
      - 940
      - 938
      - 398
-     - 37 outputs
-     - -17.2 ps, scan_out[12]
+     - 9 arcs
+     - -5.5 ps, fetch_req_id[3]
    * - FF
      - 940
      - 938
      - 398
-     - 38 outputs
-     - -17.6 ps, scan_out[12]
+     - 10 arcs
+     - -6.5 ps, fetch_req_id[3]
    * - shift, SS
      - 944
      - 942
      - 398
-     - 38 outputs
-     - -16.2 ps, scan_out[12]
+     - 6 arcs
+     - -4.6 ps, fetch_req_id[3]
    * - shift, FF
      - 944
      - 942
      - 398
-     - 38 outputs
-     - -17.6 ps, scan_out[12]
+     - 10 arcs
+     - -6.5 ps, fetch_req_id[3]
 
 Every setup and hold arc agrees with the flat block within 0.01 ps in both
 modes, and the abstract matches the routed design in all 682 signal pins and
-all 23 strap shapes. The clock-to-output arcs of 19 outputs fail the check at every
-corner: scan_out[0] to scan_out[14] but scan_out[7], fetch_req_id[0] to
-fetch_req_id[3], and seg_valid. Their model is earlier than the flat block
-by 3 to 17.6 ps, so the level above would see their setup too optimistic.
-Each has a long wire from its driver to the pin (up to 22 fF), whose
-resistance delays the outside load, and the scan outputs have no buffer at
-all (the pending list's unbuffered scan ports). The table read at the outside
-load plus the pin's own capacitance cannot give that delay. The level above
-must add the differences listed in build/handoff_check/check.log to those
-arcs, or time them on the flat netlist with its parasitics, until the ports
-are buffered at the pin. The other 180 outputs agree within 3 ps, and 221
-of their 360 arcs at SS within 1 ps.
+its supply straps. With the scan ports buffered at the pin, the clock-to-output
+arcs beyond 3 ps fell from 38 outputs in run 11 to 6 to 10 arcs, the worst on
+fetch_req_id, whose register drives a long wire to its pin. The model is then
+up to 6.5 ps earlier than the flat block, so the level above would see their
+setup too optimistic by that much. The level above must add the differences
+listed in build/handoff_check/check.log to those arcs, or time them on the
+flat netlist with its parasitics, until those outputs are buffered at the
+pin.
 
 The arcs of a port whose paths reach a macro may rest on the macros'
 typical view at SS and FF, and the check marks them as estimates. In run 11
@@ -484,10 +482,11 @@ Estimated and unchecked
 Sign-off status
 ---------------
 
-The block is not signed off. Run 11 of the run records is routed and has a
-GDS, and its full sign-off run leaves setup 39.9 ps short on 29 endpoints,
-the worst of them from fetch_req_ready, 18 slew misses, 12 unbuffered scan
-ports, a static IR drop of 8.6% on VSS and 6.3% on VDD, and an RTL
-comparison that fails on register names. Hold is met at both corners. The
-open items, with their figures, are listed in the project's pending list and
-in the README.
+The block is not signed off. Run 12 of the run records, the database of
+release 1.0, is routed and has a GDS. Its full sign-off run meets setup
+(+3.6 ps) and hold (+2.5 ps) at every corner, the static IR drop (1.60% on
+VSS, 1.30% on VDD), DRC, LVS as a connectivity trace and the RTL comparison.
+It leaves 50 slew misses on the scan enable of the east clock gates, 16 port
+registers up to 52 ps after the mean clock arrival, and one clock pin with
+111 ps of slew at TT. The open items, with their figures, are listed in the
+project's pending list and in the README.
