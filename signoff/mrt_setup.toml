@@ -107,9 +107,3 @@ sources.VSS = [
   ["M9", 140.441, 119.87], ["M9", 140.441, 122.87], ["M9", 140.441, 125.87], ["M9", 140.441, 128.87], ["M9", 140.441, 131.87], ["M9", 145.997, 119.87], ["M9", 145.997, 122.87], ["M9", 145.997, 125.87], ["M9", 145.997, 128.87], ["M9", 145.997, 131.87], ["M9", 151.553, 119.87], ["M9", 151.553, 122.87], ["M9", 151.553, 125.87], ["M9", 151.553, 128.87], ["M9", 151.553, 131.87],
   ["M9", 190.445, 119.87], ["M9", 190.445, 122.87], ["M9", 190.445, 125.87], ["M9", 190.445, 128.87], ["M9", 190.445, 131.87], ["M9", 196.001, 119.87], ["M9", 196.001, 122.87], ["M9", 196.001, 125.87], ["M9", 196.001, 128.87], ["M9", 196.001, 131.87], ["M9", 201.557, 119.87], ["M9", 201.557, 122.87], ["M9", 201.557, 125.87], ["M9", 201.557, 128.87], ["M9", 201.557, 131.87],
 ]
-
-# u_desc.checked_status is 3 or 0, so its two bits always hold the same value, and synthesis keeps one flop
-# for both
-[[retimed]]
-registers = ["u_desc.checked_status[1]"]
-reason = "synthesis merges it with u_desc.checked_status[0], which always holds the same value"
