@@ -134,9 +134,12 @@ gatesim came from one bench phase that expected a response on its fetch's
 transfer edge to be dropped as stale. The Interface document now states that
 such a response answers the fetch, the phase was changed (commit dab9bef),
 and these checks were run again on their own (below). The rtl check failed on
-one register, u_desc.checked_status[1], which synthesis merges with bit 0
-because both bits are set from one condition. It is listed as retimed in the
-sign-off set-up and the check was run again.
+one register, u_split.lookup_status[1], fed by u_desc.checked_status[1],
+which synthesis merges with bit 0 because both bits are set from one
+condition, so the RTL register has no partner. Listed as retimed, the check
+stopped because its random cycles never raise a reject status and so never
+move what the register feeds. The entry was taken out again, and the miss
+stays pending until synthesis keeps the register by name.
 
 ::
 
@@ -197,6 +200,7 @@ buffer through a net of 90 to 130 um. Global route with the 20% slew margin
 read them under 256 ps, and extraction added up to half again. The ECO stage
 that buffers such nets at their loads did not route (above).
 
-Function checks on the changed bench (``--only
-lock,design,bench,coverage,mutants`` and ``--only gatesim``, commit dab9bef)
-are given in the README with the run's figures.
+Function checks on the changed bench, commit dab9bef: ``--only
+lock,design,bench,coverage,mutants`` passes (bench 16 of 16, lines 99.78%,
+branches 99.53%, mutants 30 of 30 and control 18 of 20), and ``--only
+gatesim`` passes 24 of 24 items on the synthesized and final netlists.

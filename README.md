@@ -37,18 +37,20 @@ clean checkout of the release commit, and `signoff run --release` was not run, s
 | Global-route to extracted delay, median of 200 worst paths, with the block's RC table | within 5% | 4.33% | met |
 | Stage margins cover the drift to the extracted result | drift covered | clock tree 49 of 60 ps, global route 35 of 45 ps; placement 115 ps against 70, synthesis 434 ps against 91 | open |
 | Die area (outline fixed at RTL freeze) | at most 36,718 um2 | 36,717 um2, 58.6% used | met |
+| RTL comparison (sign-off rtl) | every register proved | 8,978 of 8,979; one fed by a merged flop | open |
 | Coverage, lines / branches | 90% / 90% | 99.8% / 99.5% | met |
 | Mutants caught, all / control | 85% / 70% | 100% / 90% (survivors argued unobservable in the Plan) | met |
 
 Closed in run 12: setup, fed by the fetch ports registered at the block boundary and the L2 way choice given a
-cycle of its own; static IR drop, with a grid derived from the 3% budget and bumps modeled as pads; the RTL
-comparison, with flop names kept in synthesis; buffered scan ports; hold, with 4,627 hold buffers against run
+cycle of its own; static IR drop, with a grid derived from the 3% budget and bumps modeled as pads; the register
+names of the miss entries in the RTL comparison, kept in synthesis; buffered scan ports; hold, with 4,627 hold buffers against run
 11's 6,349 after the chains were stitched by clock leaf; DRC, LVS as a connectivity trace, routing, grid,
 crossings, equivalence, the bench on both netlists, coverage and mutants in the sign-off command; scan shift
 through 16 chains, the four-state run, SLVT share, utilization and global-route correlation in the own checks;
 the hand-off views' setup, hold and abstract checks, each with its planted fault caught.
 
-Open, each in `signoff/pending`: 50 slew pins on the scan enable of the east clock gates, which global route
+Open, each in `signoff/pending`: one register of the RTL comparison (u_split.lookup_status[1]), fed
+by a flop that synthesis merges with its equal neighbour; 50 slew pins on the scan enable of the east clock gates, which global route
 read under 256 ps; the fetch response registers behind one clock gate copy 52 ps after the mean, which also sets
 the insertion delay at SS 1.2 ps over its limit; one register that the clock stage's port step moved onto a
 trunk net, with 111 ps of clock slew at TT and the earliest arrival that sets the skew; the drift of synthesis
