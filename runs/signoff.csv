@@ -7,13 +7,13 @@ mrt,bench_merges_per_kcycle,1000
 mrt,cell_area_um2,7901.78
 mrt,core_area_um2,35871.4
 mrt,die_area_um2,36717.1
-mrt,excepted_endpoints,21630
+mrt,excepted_endpoints,21826
 mrt,exceptions,19
-mrt,hold_slack_ns,0.000221
+mrt,hold_slack_ns,0.002526
 mrt,max_delays_ns,15.909
 mrt,period_ns,0.909
 mrt,power_mw,76.2604
-mrt,setup_slack_ns,-0.039881
+mrt,setup_slack_ns,0.003579
 mrt,synth_cells,50178
 mrt,timed_endpoints,50220
 mrt,wire_length_um,459883
