@@ -14,3 +14,4 @@ segments for the DMA engine.
    flow_setup
    design_review
    protocol_models
+   release
