@@ -1167,6 +1167,13 @@ The figures with what each stage can see are estimates on run 11's paths,
 with the gate delay taken off each gated launch and capture. The next run
 measures them again with the same statistic.
 
+Run 12, the first run with these margins, the gate latency and the block's
+table, measured 434 ps at synthesis, 115 ps at placement, 49 ps at the clock
+tree and 35 ps at global route. The clock tree and global route are covered.
+Placement is not, although its margin rose from 45 to 70 ps, because repair
+and hold buffers after placement lengthen its worst paths further than run
+11's estimate allowed. Synthesis stays open for the reason given above.
+
 Scan and repair
 ---------------
 
