@@ -28,6 +28,11 @@ export SYNTH_CLOCK_GATE_TEST = SE
 # are decoded late from the fetch port and the entry tables, and a gate's clock pin runs ahead of its
 # registers, which left 63 ps of setup failing at the tree in run 10.
 export SYNTH_CLOCK_GATE_MIN = 8
+
+# Both bits of the descriptor check's status are set from one condition, so synthesis would merge them, and
+# then the two splitter status bits behind them. The RTL comparison pairs registers by name, and finds no
+# partner for the merged ones (run 12), so these registers are kept as written.
+export SYNTH_KEEP_REGISTERS = u_desc.checked_status
 export ADDER_MAP_FILE =
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 818

@@ -2,6 +2,16 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# registers kept apart from their equals
+foreach register $::env(SYNTH_KEEP_REGISTERS) {
+  set split [string last . $register]
+  set cells "*\$$::env(DESIGN_NAME).[string range $register 0 [expr {$split - 1}]]/c:\$driver\$[string range $register [expr {$split + 1}] end]"
+  if {![llength [tee -q -s result.string select -list $cells]]} {
+    error "synthesis finds no register $register"
+  }
+  setattr -set keep 1 $cells
+}
+
 # unpacked arrays to registers, one word per entry
 # memory_map names each word's flops after the array and its index (entry_count[4]), as the RTL comparison
 # does. Left to synth, the miss entries' arrays are first widened to two words of eight entries, whose flops
