@@ -205,13 +205,17 @@ insertion delay and 80 ps of skew at the registers.
    at the clock gates and the free registers.
 #. ``cts_repair.tcl`` hangs every macro clock pin on a BUFx12 of its own,
    fed from the register-tree net whose arrival comes nearest the
-   registers' mean. ``clock_balance.tcl`` then puts a BUFx4 in front of
-   every register clocked more than 70 ps before the latest one
-   (``CLOCK_BALANCE_PS``), and holds every register that captures from an
-   input port or launches to an output port within a window about the
-   registers' mean arrival, by moving it or its clock gate to another leaf
-   or by a buffer. The arrivals are read from OpenSTA's timing graph
-   (``clock_arrival.tcl``).
+   registers' mean. ``clock_balance.tcl`` then moves every register or
+   clock gate that the tree builder left on a trunk net, or more than
+   25 um from its leaf's driver (``CLOCK_SINK_REACH_UM``), to the leaf whose
+   driver stands nearest. It puts a BUFx4 in front of every register clocked
+   more than 70 ps before the latest one (``CLOCK_BALANCE_PS``), and holds
+   every register that captures from an input port or launches to an output
+   port within a window about the registers' mean arrival: by moving it or
+   its clock gate to another leaf that already spans it, by a buffer for an
+   early one, or, for a late one, by moving it up to the net above its leaf
+   (two at most on each such net). The arrivals are read from OpenSTA's
+   timing graph (``clock_arrival.tcl``).
 #. The constraints are read again against the built tree, so that the port
    budgets count from its mean arrival, and setup and hold are repaired.
 
@@ -244,7 +248,8 @@ Hooks
    * - SYNTH_SCRIPT
      - synth.tcl
      - synthesis with units kept apart until mapped, clock gating, cell
-       count by unit
+       count by unit, registers of SYNTH_KEEP_REGISTERS kept apart from
+       equal ones
    * - PRE_FLOORPLAN_TCL
      - outline.tcl
      - sizes the outline from the netlist until DIE_AREA fixes it
@@ -264,7 +269,7 @@ Hooks
    * - POST_GLOBAL_PLACE_TCL
      - global_place.tcl
      - scan stitching by location (scan_stitch.tcl), clock gate split
-       (clock_gates.tcl)
+       (clock_gates.tcl), output port buffers moved beside their pins
    * - POST_RESIZE_TCL
      - place_repair.tcl
      - setup repair on the placement's wire estimate

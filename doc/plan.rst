@@ -623,8 +623,7 @@ of its own on the leaf whose arrival comes nearest the registers' mean.
 Left to itself, the tree builder puts the macros on a tree of their own,
 whose arrival is far from that of the registers they exchange data with.
 
-After the tree, two balancing steps run on the estimated wires, in this
-order.
+After the tree, three steps run on the estimated wires, in this order.
 
 .. list-table::
    :header-rows: 1
@@ -633,6 +632,11 @@ order.
      - Registers
      - Window on the estimated tree
      - Means
+   * - sinks out of reach
+     - registers and clock gates on a trunk net, or more than 25 um from
+       their leaf's driver
+     - none
+     - a move to the leaf whose driver stands nearest
    * - early registers
      - every register
      - at most 70 ps before the latest
@@ -641,7 +645,9 @@ order.
      - registers that capture from an input port or launch to an output port
      - 9 ps before to 16 ps after the mean
      - a move of the register, or of its clock gate, to a leaf within 30 um
-       whose registers arrive in the window, else a BUFx4 for an early one
+       that already spans it and whose registers arrive in the window, else
+       a BUFx4 for an early one, or a move up to the net above its leaf for
+       a late one
 
 The port budgets count from the registers' mean arrival (Timing budgets), so
 a port register clocked away from it loses that time from its port paths.
@@ -659,6 +665,24 @@ found by tracing the timed paths from the input ports and the fan-in of the
 output ports, so a change of the RTL's port registers needs no list. Paths
 that do not count the clock latency (the resets) and false paths (scan_en)
 name none.
+
+The first step takes what the tree builder leaves at the edges of its
+clusters. In run 12 it hung u_csr.u_core.read_valid on a trunk net whose
+driver stood 112 um away, which gave 111 ps of clock slew against the limit
+of 60 ps. A leaf spread further than 25 um also reads faster on the
+estimated M5 wires than once routed. Run 12's fetch response registers sat
+behind a clock gate 43 um from its leaf's driver, on a leaf whose wire ran
+on to four macro clock buffers. They arrived 25.6 ps after the mean on the
+estimated tree and 51.8 ps after it on the routed tree, where the mean had
+come 26 ps earlier. A leaf takes a moved port register only within the
+reach of its driver that its farthest sink already has, so that its wire
+and slew stay as built. A late port register or clock gate that no leaf
+can take moves up to the net above its leaf, which arrives about one leaf
+buffer earlier, where that net passes within its span. Each such net takes
+two at most, because every sink added there slows all the leaves below it.
+A BUFx4 of its own fed from that net was tried first on run 13's tree, and
+made the gates 15 ps later, since its wire on the net above ran to the far
+end of the leaf.
 
 The constraints are read again only after both steps, so that the reference
 register of the port budgets is chosen on the finished tree.
@@ -863,6 +887,13 @@ with the shift budget, together with the scan paths and the clock gates'
 test enables. The flow reads the functional constraints with scan_en left
 free and its setup not timed, so that hold repair also covers the paths from
 scan_en.
+
+Synthesis keeps every register under its RTL name, since the RTL comparison
+pairs registers by name. Both bits of u_desc.checked_status are set from one
+condition, so synthesis merged them in run 12, and then the two splitter
+status bits behind them, which left u_split.lookup_status[1] without a
+partner. The registers named in SYNTH_KEEP_REGISTERS are kept apart from
+their equals. The comparison passed on run 13's placed netlist.
 
 Parasitics before extraction
 ----------------------------
@@ -1235,11 +1266,20 @@ first row. The flow buffers the ports before the chains exist, when the scan
 inputs drive nothing, so the stitching step adds these buffers.
 
 Slew and capacitance are repaired after placement and again on the
-global-route wires, where slew is held to 80% of its 320 ps limit
+global-route wires, where slew is held to 65% of its 320 ps limit
 (GLOBAL_ROUTE_SLEW_MARGIN). In run 11 the extracted slew came out up to 22%
 above the global-route estimate on nets of 70 to 130 um that leave the north
 macro band, and 18 pins that lay between 281 and 319 ps at global route
-failed after extraction. Hold is repaired after the clock tree and again
+failed after extraction. With 80% held in run 12, the scan enable nets of
+the east clock gates, of 45 to 62 loads over about 60 um, read up to 1.5
+times their global-route slew after extraction (383.5 ps), so a third of
+the limit is kept in hand.
+
+Every output port's buffer is placed beside its pin after global
+placement. Left to the placer, the fetch request id buffers stood 78 um
+from their pins in run 12, and the block's timing model, which carries no
+wire beyond the buffer's load, read their output arcs up to 6.5 ps apart
+from the flat block. Hold is repaired after the clock tree and again
 after global route, to 10 ps.
 
 Timing budgets

@@ -27,3 +27,7 @@ export CLOCK_PORT_EARLY_PS = 9
 export CLOCK_PORT_LATE_PS = 16
 export CLOCK_PORT_REACH_UM = 30
 
+# A register or clock gate more than 25 um from its leaf's driver moves to the nearest leaf. A leaf that the
+# tree builder spreads further reads faster on the estimated M5 wires than once routed.
+export CLOCK_SINK_REACH_UM = 25
+

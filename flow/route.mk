@@ -7,7 +7,9 @@ include flow/cts.mk
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -verbose
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/route_global.tcl
-export GLOBAL_ROUTE_SLEW_MARGIN = 20
+# Repair at global route keeps a third of the slew limit in hand. Extraction read the east clock gates' scan
+# enable nets, of 45 to 62 loads over 60 um, at up to 1.5 times the slew that global route estimated (run 12).
+export GLOBAL_ROUTE_SLEW_MARGIN = 35
 export PRE_DETAIL_ROUTE_TCL = flow/scripts/route_fill.tcl
 
 # final report

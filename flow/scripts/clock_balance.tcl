@@ -24,6 +24,96 @@ proc hold_back {net pins name} {
   return [$net getName]
 }
 
+# A trunk net drives tree buffers that fan out further. Macro clock buffers, which drive one pin, don't count.
+proc trunk {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc distance {first second} {
+  lassign $first x1 y1
+  lassign $second x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+# clock pins of the registers and of the clock gates before them
+proc clock_pins {arrivals} {
+  set pins {}
+  foreach pin [dict keys $arrivals] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    dict set pins $pin $iterm
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate [$driver getInst]
+      dict set pins [$gate getName]/CLK [$gate findITerm CLK]
+    }
+  }
+  return $pins
+}
+
+# The tree builder can hang a register or clock gate on a trunk net, where run 12 clocked
+# u_csr.u_core.read_valid from a buffer 112 um away at 111 ps of slew, or far from its leaf's driver (a
+# fetch response clock gate 53 um away in run 13's first tree, whose registers then arrived last). Each sink
+# on a trunk, or more than CLOCK_SINK_REACH_UM from its driver, moves to the leaf whose driver stands nearest.
+estimate_parasitics -placement
+set sinks [clock_pins [register_arrivals core_clk $corner]]
+set leaf_drivers {}
+set on_trunk {}
+dict for {pin iterm} $sinks {
+  set net [$iterm getNet]
+  if {[dict exists $leaf_drivers [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[trunk $net]} {
+    lappend on_trunk $iterm
+  } else {
+    dict set leaf_drivers [$net getName] [[$driver getInst] getLocation]
+  }
+}
+set sink_reach [expr {$::env(CLOCK_SINK_REACH_UM) * 1000}]
+dict for {pin iterm} $sinks {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {[dict exists $leaf_drivers [[$iterm getNet] getName]]
+      && [distance [[$iterm getInst] getLocation] [[$driver getInst] getLocation]] > $sink_reach} {
+    lappend on_trunk $iterm
+  }
+}
+foreach iterm $on_trunk {
+  set place [[$iterm getInst] getLocation]
+  set best ""
+  dict for {net driver} $leaf_drivers {
+    set gap [distance $place $driver]
+    if {$best eq "" || $gap < [lindex $best 0]} {
+      set best [list $gap $net]
+    }
+  }
+  set old [[$iterm getNet] getName]
+  if {$old eq [lindex $best 1]} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [$block findNet [lindex $best 1]]
+  utl::info FLW 937 [format "%s/%s from %s to leaf %s, whose driver is %.1f um away" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $old [lindex $best 1] [expr {[lindex $best 0] / 1000.0}]]
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   set arrivals [register_arrivals core_clk $corner]
@@ -63,6 +153,9 @@ utl::info FLW 932 [format "%d port registers: %d capture from inputs, %d launch 
 
 # A free leaf is a net that only buffers separate from the clock port. Its registers may change leaves.
 proc free_leaf {net} {
+  if {[trunk $net]} {
+    return 0
+  }
   while {![llength [$net getBTerms]]} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -93,8 +186,53 @@ foreach pin [dict keys [register_arrivals core_clk $corner]] {
   }
 }
 
+# A leaf takes a new sink only within the reach of its driver that its farthest sink already has, so that
+# the leaf's wire and slew stay as built.
+proc within_span {name place} {
+  global spans
+  set block [ord::get_db_block]
+  if {![dict exists $spans $name]} {
+    set net [$block findNet $name]
+    set driver [[[$net getFirstOutput] getInst] getLocation]
+    set far 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set far [expr {max($far, [distance $driver [[$iterm getInst] getLocation]])}]
+      }
+    }
+    dict set spans $name [list $driver $far]
+  }
+  lassign [dict get $spans $name] driver far
+  expr {[distance $driver $place] <= $far + 5000}
+}
+set ::spans {}
+set ::raised {}
+
+# A late clock gate, or a late register, with no earlier leaf near it moves up to the net above its leaf
+# where that net passes within its span, two at most on each net, since every sink there slows the leaves
+# below it. Behind a gate, run 12 clocked the fetch response registers 52 ps after
+# the mean, about the delay of a leaf buffer and the gate together. A buffer of its own from that net came
+# out later still, since its wire on the net above ran to the far end of the leaf.
+proc up_a_level {iterm} {
+  global raised
+  set leaf_driver [[$iterm getNet] getFirstOutput]
+  if {$leaf_driver eq "NULL"} {
+    return 0
+  }
+  set above [[[$leaf_driver getInst] findITerm A] getNet]
+  if {$above eq "NULL" || ![trunk $above] || ![within_span [$above getName] [[$iterm getInst] getLocation]]
+      || ([dict exists $raised [$above getName]] && [dict get $raised [$above getName]] >= 2)} {
+    return 0
+  }
+  dict incr raised [$above getName]
+  $iterm disconnect
+  $iterm connect $above
+  return 1
+}
+
 set moved 0
 set held 0
+set late 0
 for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -placement
   set arrivals [register_arrivals core_clk $corner]
@@ -153,7 +291,7 @@ for {set round 1} {$round <= 4} {incr round} {
         continue
       }
       lassign [dict get $places $other] other_x other_y
-      if {abs($other_x - $x) + abs($other_y - $y) > $reach} {
+      if {abs($other_x - $x) + abs($other_y - $y) > $reach || ![within_span $net [list $x $y]]} {
         continue
       }
       set estimate [expr {$arrival + [dict get $arrivals $other] - $here}]
@@ -179,6 +317,10 @@ for {set round 1} {$round <= 4} {incr round} {
         [llength $pins] $arrival $estimate]
     } elseif {$arrival < $low} {
       dict lappend early [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]] {*}$pins
+    } elseif {[up_a_level $iterm]} {
+      dict unset free $sink
+      incr late
+      utl::info FLW 938 [format "%s at %.1f ps up to %s" $sink $arrival [[$iterm getNet] getName]]
     } else {
       utl::warn FLW 935 [format "%s at %.1f ps is late and has no earlier leaf within reach" $sink $arrival]
     }
@@ -199,4 +341,4 @@ for {set round 1} {$round <= 4} {incr round} {
     detailed_placement
   }
 }
-utl::info FLW 936 "$moved port registers moved to another leaf, $held port buffers added"
+utl::info FLW 936 "$moved port registers moved to another leaf, $held port buffers added, $late late sinks moved up a level"

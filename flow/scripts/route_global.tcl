@@ -2,9 +2,12 @@
 # M6 is the only free horizontal layer. A tenth is kept back instead.
 set_global_routing_layer_adjustment M2-M7 0.1
 
-# Slew is repaired on the global-route wires against 80% of its limit. The extracted slew of run 11 came out
-# up to 22% above the global-route estimate on nets of 70 to 130 um run from the north macro band, and 18
-# pins that passed here failed at 320 ps.
+# Over the L2 way macros M6 offers three to seven tracks a cell, and run 13's first global route left one track
+# over in two cells there with a tenth kept back. M6 is 16% used over the block, so only a twentieth is kept.
+set_global_routing_layer_adjustment M6 0.05
+
+# Slew is repaired on the global-route wires against 65% of its limit. The extracted slew of run 12 came out
+# up to 1.5 times the global-route estimate on the east clock gates' scan enable nets, of 45 to 62 loads.
 set ::env(SLEW_MARGIN) $::env(GLOBAL_ROUTE_SLEW_MARGIN)
 
 # repair after global route works to this stage's margin
