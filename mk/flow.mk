@@ -187,12 +187,27 @@ $(FLOW_WORK)/eco.hash: FORCE
 	cat flow/scripts/eco.tcl mk/flow.mk $(FLOW_RESULTS)/6_final.odb | sha1sum | cmp -s - $@ || \
 	  cat flow/scripts/eco.tcl mk/flow.mk $(FLOW_RESULTS)/6_final.odb | sha1sum > $@
 
+# A pin that still loses its access point (DRT-1231) is written to ECO_REROUTE_PINS, and the next attempt
+# routes its net again. A third failure, or one without a new pin, stops the target.
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/mrt/eco
+ECO_ATTEMPTS = 3
+
 $(ECO_STAMP): $(FLOW_WORK)/eco.hash
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_PORT_CLOCK_PS=20 ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=2 \
-	  ECO_SLEW_PS=300 ECO_SLEW_CELL=BUFx4_ASAP7_75t_L ECO_CLOCK_SLEW_PS=80 \
-	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	: > $(ECO_RESULTS)/eco_reroute_pins.txt
+	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_PORT_CLOCK_PS=20 ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=2 \
+	    ECO_SLEW_PS=300 ECO_SLEW_CELL=BUFx4_ASAP7_75t_L ECO_CLOCK_SLEW_PS=80 ECO_REROUTE_PINS=$(ECO_RESULTS)/eco_reroute_pins.txt \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco && break; \
+	  cp $(ECO_LOGS)/eco.log $(ECO_LOGS)/eco_attempt$$attempt.log; \
+	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(ECO_LOGS)/eco.log > $(ECO_RESULTS)/eco_new_pins.txt; \
+	  if [ $$attempt -eq $(ECO_ATTEMPTS) ] || [ ! -s $(ECO_RESULTS)/eco_new_pins.txt ] || \
+	    grep -qxFf $(ECO_RESULTS)/eco_reroute_pins.txt $(ECO_RESULTS)/eco_new_pins.txt; then \
+	    echo "ECO: attempt $$attempt failed, see $(ECO_LOGS)/eco_attempt$$attempt.log"; exit 1; \
+	  fi; \
+	  cat $(ECO_RESULTS)/eco_new_pins.txt >> $(ECO_RESULTS)/eco_reroute_pins.txt; \
+	done
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 

@@ -331,6 +331,128 @@ foreach inst $changed {
 }
 utl::info FLW 942 "ECO: [llength $changed] new or changed cells, $neighbours nets of their neighbours"
 
+# Kept wires that meet a pin on a gcell line away from its access points are routed again. Workers of the
+# incremental route end on gcell lines, and a worker that holds such a contact but none of the pin's access
+# points stops with DRT-1231: run 12's wire of net9744 met counter[6][0]/SE on M2 at x = 71.820 um, a line
+# of the first iteration's grid, and the pin's access point lies 9 nm beyond it.
+proc pin_boxes {iterm} {
+  set inst [$iterm getInst]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lassign [$inst getLocation] x0 y0
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        continue
+      }
+      set xl [$box xMin]
+      set xh [$box xMax]
+      set yl [$box yMin]
+      set yh [$box yMax]
+      switch [$inst getOrient] {
+        R0 {}
+        MX {lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh}
+        MY {lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh}
+        R180 {
+          lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh
+          lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+        }
+        default {return {}}
+      }
+      lappend boxes [list [$layer getName] [expr {$x0 + $xl}] [expr {$y0 + $yl}] [expr {$x0 + $xh}] [expr {$y0 + $yh}]]
+    }
+  }
+  return $boxes
+}
+
+set grid [$block getGCellGrid]
+set lines_x {}
+set lines_y {}
+foreach x [$grid getGridX] {
+  dict set lines_x $x 1
+}
+foreach y [$grid getGridY] {
+  dict set lines_y $y 1
+}
+set decoder [odb::dbWireDecoder]
+set stray {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set points {}
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      set layers [list [[$decoder getLayer] getName]]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      lassign [$decoder getPoint] x y
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      continue
+    }
+    if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+      foreach layer $layers {
+        lappend points [list $x $y $layer]
+      }
+    }
+  }
+  if {![llength $points]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x0 y0
+    set access_x {}
+    set access_y {}
+    foreach access [$iterm getPrefAccessPoints] {
+      lassign [$access getPoint] x y
+      dict set access_x [expr {$x0 + $x}] 1
+      dict set access_y [expr {$y0 + $y}] 1
+    }
+    set boxes [pin_boxes $iterm]
+    foreach point $points {
+      lassign $point x y layer
+      if {!(([dict exists $lines_x $x] && ![dict exists $access_x $x])
+            || ([dict exists $lines_y $y] && ![dict exists $access_y $y]))} {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box pin_layer xl yl xh yh
+        if {$layer eq $pin_layer && $x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+          dict set stray [$iterm getName] $net
+        }
+      }
+    }
+  }
+}
+
+# pins that lost their access in an earlier attempt of this stage
+if {[env_var_exists_and_non_empty ECO_REROUTE_PINS] && [file exists $::env(ECO_REROUTE_PINS)]} {
+  set channel [open $::env(ECO_REROUTE_PINS)]
+  foreach name [split [read -nonewline $channel] "\n"] {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"
+        || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 944 "ECO: pin $name of an earlier attempt is not in the design"
+    }
+    dict set stray $name [$iterm getNet]
+  }
+  close $channel
+}
+set stray_nets 0
+dict for {name net} $stray {
+  if {![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] $net
+    incr stray_nets
+  }
+}
+utl::info FLW 943 "ECO: [dict size $stray] pins met off their access points on gcell lines, $stray_nets more nets"
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
