@@ -234,7 +234,7 @@ utl::info FLW 948 "ECO: $count buffers on [dict size $slow_loads] nets over [for
 
 # The last slew, setup and hold misses are repaired to margins of their own, since the drift from here to
 # sign-off is that of one extraction against another. With the flow's hold margin, run 12's ECO added 157
-# hold buffers to a database whose hold was already met, and their neighbours lost pin access (DRT-1231).
+# hold buffers to a database whose hold was already met.
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
@@ -250,8 +250,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# New cells keep a site clear on either side. Abutted to a flop, a new buffer took the access point of the
-# flop's scan enable pin, and detailed routing stopped with DRT-1231 in both ECO runs of run 12.
+# New cells keep a site clear on either side, so that the pins beside them keep their access points.
 set new_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $start [$inst getName]]} {
@@ -284,9 +283,8 @@ dict for {name net} $rewired {
   dict set touched $name $net
 }
 
-# A new cell can take the access points of its neighbours' pins, and detailed routing then stops with
-# DRT-1231 on nets that were not touched. The signal nets of every cell beside a new or changed one are
-# routed again too, and the clock nets keep their wires.
+# The signal nets of every cell beside a new or changed one are routed again too, since a new cell can take
+# the access points of its neighbours' pins. The clock nets keep their wires.
 set bin 5000
 set bins {}
 foreach inst [$block getInsts] {
@@ -334,7 +332,8 @@ utl::info FLW 942 "ECO: [llength $changed] new or changed cells, $neighbours net
 # Kept wires that meet a pin on a gcell line away from its access points are routed again. Workers of the
 # incremental route end on gcell lines, and a worker that holds such a contact but none of the pin's access
 # points stops with DRT-1231: run 12's wire of net9744 met counter[6][0]/SE on M2 at x = 71.820 um, a line
-# of the first iteration's grid, and the pin's access point lies 9 nm beyond it.
+# of the first iteration's grid, and the pin's access point lies 9 nm beyond it. The preferred access points
+# are the ones the router stored in the database, which pin_access finds again for cells that did not change.
 proc pin_boxes {iterm} {
   set inst [$iterm getInst]
   set width [[$inst getMaster] getWidth]
