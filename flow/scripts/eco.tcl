@@ -10,13 +10,14 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Timing is on the extraction that the final report wrote. Extracting in this session drops the router's
-# patches, and the first ECO run then crashed in detailed routing (run 11).
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+# patches, and the first ECO run then crashed in detailed routing (run 11). The placement estimate is made
+# first, so that the nets that the repair adds or splits are estimated rather than timed without wire. On
+# run 12 the repair timed them so (EST-0027), and four endpoints behind a new slew buffer came out 1.3 ps
+# short after routing.
 set ::clock_tree_built 1
 read_sdc $::env(MRT_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
