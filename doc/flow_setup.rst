@@ -345,13 +345,35 @@ routing's files.
    * - ``make scan-shift``, ``make xcheck``
      - scan shift through every chain, four-state run
    * - ``make eco``
-     - repair of the routed database as the flow variant ``eco``
+     - repair of the routed database as the flow variant ``eco`` (section
+       ECO stage)
    * - ``make handoff``
      - the hand-off views and their check (Integration notes, section
        Hand-off views)
    * - ``make signoff``
      - the whole flow, every sign-off check in both modes, the own checks
        and the views
+
+ECO stage
+---------
+
+``make eco`` repairs what is left on the routed database as the flow
+variant ``eco`` (``eco.tcl``), timed on the final extraction. New and split
+nets are estimated from the placement. It holds late and early port
+registers to the mean by moving their clock pins between ungated clock
+nets, buffers data pins over 300 ps of extracted slew, and repairs setup
+and hold to margins of its own (10 ps and 2 ps). Cells of the start stay
+locked while the new ones are legalized, and the nets of every new, resized
+or moved cell and of their neighbours are routed again incrementally.
+
+The router's incremental first pass visits every worker of the block. A
+kept wire that ends on a pin at a gcell line, where a worker edge can fall,
+away from the pin's access point stops it with DRT-1231 (run 12's ECO, on
+u_csr.u_core.counter[6][0]/SE, with no changed cell within 40 um). Such
+nets are routed again too. A pin that still loses its access is written to
+a list, and the stage is run again with that pin's net routed again, up to
+three attempts, after which the target fails. Antennas are not checked in
+the stage, and fillers are placed after its routing.
 
 Reuse
 -----
