@@ -10,14 +10,10 @@ if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Timing is on the extraction that the final report wrote. Extracting in this session drops the router's
-# patches, and the first ECO run then crashed in detailed routing (run 11). The placement estimate is made
-# first, so that the nets that the repair adds or splits are estimated rather than timed without wire. On
-# run 12 the repair timed them so (EST-0027), and four endpoints behind a new slew buffer came out 1.3 ps
-# short after routing.
+# patches, and the first ECO run then crashed in detailed routing (run 11).
 set ::clock_tree_built 1
 read_sdc $::env(MRT_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -189,6 +185,15 @@ dict for {name entry} $arrivals {
   }
 }
 utl::info FLW 947 "ECO: $late late port registers or their gates and $slow_clocks slow clock pins moved to other nets"
+
+# From here the nets that the repair adds or splits are estimated from the placement, and every other net
+# keeps its extraction. Timed without wire (EST-0027), four endpoints behind a new slew buffer of run 12's
+# ECO came out 1.3 ps short after routing. The estimate follows the clock pin moves above, which it does not
+# track (EST-0104).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 
 # Data nets over ECO_SLEW_PS at the extracted wires get a buffer beside the loads that are over. The flow's
 # repair estimates these nets from their placement and passed them, while the extracted scan enable of the
