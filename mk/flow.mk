@@ -176,16 +176,17 @@ signoff: final
 	exit $$status
 
 # The last violations of the routed database are repaired as a variant of their own, whose final report
-# and GDS the flow writes as for the base run. It is made again when its script or the routed database
-# changes. Its detailed routing stopped with DRT-1231 in each of run 12's three attempts, so make signoff
-# judges the routed database itself (FINAL_RESULTS) until the stage routes.
+# and GDS the flow writes as for the base run, and make signoff judges that variant (FINAL_RESULTS). It is
+# made again when its script, its settings or the routed database change.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/mrt/eco
-FINAL_RESULTS = $(FLOW_RESULTS)
+FINAL_RESULTS = $(ECO_RESULTS)
 ECO_STAMP = $(FLOW_WORK)/eco.stamp
+ECO_SETTINGS = ECO_PORT_CLOCK_PS=20 ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=2 ECO_SLEW_PS=300 \
+  ECO_SLEW_CELL=BUFx4_ASAP7_75t_L ECO_SLEW_REACH_UM=40 ECO_CLOCK_SLEW_PS=80
 
 $(FLOW_WORK)/eco.hash: FORCE
-	cat flow/scripts/eco.tcl mk/flow.mk $(FLOW_RESULTS)/6_final.odb | sha1sum | cmp -s - $@ || \
-	  cat flow/scripts/eco.tcl mk/flow.mk $(FLOW_RESULTS)/6_final.odb | sha1sum > $@
+	(cat flow/scripts/eco.tcl $(FLOW_RESULTS)/6_final.odb; echo '$(ECO_SETTINGS)') | sha1sum | cmp -s - $@ || \
+	  (cat flow/scripts/eco.tcl $(FLOW_RESULTS)/6_final.odb; echo '$(ECO_SETTINGS)') | sha1sum > $@
 
 # A pin that still loses its access point (DRT-1231) is written to ECO_REROUTE_PINS, and the next attempt
 # routes its net again. A third failure, or one without a new pin, stops the target.
@@ -197,8 +198,8 @@ $(ECO_STAMP): $(FLOW_WORK)/eco.hash
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	: > $(ECO_RESULTS)/eco_reroute_pins.txt
 	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
-	  ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef ECO_PORT_CLOCK_PS=20 ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=2 \
-	    ECO_SLEW_PS=300 ECO_SLEW_CELL=BUFx4_ASAP7_75t_L ECO_CLOCK_SLEW_PS=80 ECO_REROUTE_PINS=$(ECO_RESULTS)/eco_reroute_pins.txt \
+	  ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef $(ECO_SETTINGS) \
+	    ECO_REROUTE_PINS=$(ECO_RESULTS)/eco_reroute_pins.txt \
 	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco && break; \
 	  cp $(ECO_LOGS)/eco.log $(ECO_LOGS)/eco_attempt$$attempt.log; \
 	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(ECO_LOGS)/eco.log > $(ECO_RESULTS)/eco_new_pins.txt; \
@@ -215,7 +216,7 @@ eco: finish
 	$(MAKE) --no-print-directory $(ECO_STAMP)
 
 # the database that make signoff ends with
-final: finish
+final: eco
 
 # the same path classes on a later stage's database, such as report-4_cts or report-5_1_grt
 report-%: $(FLOW_TECHNOLOGY)

@@ -195,7 +195,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
-# Data nets over ECO_SLEW_PS at the extracted wires get a buffer beside the loads that are over. The flow's
+# Data nets over ECO_SLEW_PS at the extracted wires get a buffer for the loads that are over. The flow's
 # repair estimates these nets from their placement and passed them, while the extracted scan enable of the
 # east clock gates reached 391 ps against the 320 ps limit in run 12.
 set slew_report [exec mktemp]
@@ -232,6 +232,19 @@ dict for {net names} $slow_loads {
   }
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]
+
+  # Loads far from their driver get the buffer halfway along the wire instead. Beside the load, run 13's
+  # buffer took over the 97 um wire from a BUFx2 and its own input read 329 ps.
+  set driver [[$block findNet $net] getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set driver_x [expr {$driver_x / 1000.0}]
+    set driver_y [expr {$driver_y / 1000.0}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(ECO_SLEW_REACH_UM)} {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+  }
   insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $::env(ECO_SLEW_CELL) -location [list $x $y] \
     -buffer_name eco_slew_$count -net_name eco_slew_net_$count
   incr count
