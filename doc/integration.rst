@@ -9,9 +9,11 @@ copy has its own neighbours, clocks and resets. The ports and registers are
 specified in the Interface document, and the budgets and the floorplan in
 the Plan.
 
-The clock figures below are those of run 12 in the run records, the
-database of release 1.0, and the other figures are run 11's where a section
-says so. The block is not signed off (see Sign-off status).
+The clock, scan and view figures below are those of run 13's ECO variant in
+the run records, the database of release 1.0, and the other figures are run
+11's where a section says so. The sign-off command passes on that database,
+and the project's own clock-tree budget is missed at SS (see Sign-off
+status).
 
 Clocks
 ------
@@ -23,7 +25,7 @@ host interface's registers on the fetch channel are clocked at that delay
 too, or the difference is taken from the channel's budget. The earliest and
 latest register give the range of the block's own tree around that mean.
 
-.. list-table:: core_clk insertion delay at the registers, run 12
+.. list-table:: core_clk insertion delay at the registers, run 13 (ECO variant)
    :header-rows: 1
 
    * - Corner
@@ -33,36 +35,38 @@ latest register give the range of the block's own tree around that mean.
      - Skew (ps)
      - Macro clock pins (ps)
    * - SS
-     - 299.4
-     - 266.5
-     - 351.2
-     - 84.7
-     - 311.3 to 362.0
+     - 304.8
+     - 268.1
+     - 353.0
+     - 84.9
+     - 313.8 to 341.9
    * - TT
-     - 220.2
+     - 225.4
      - not measured
      - not measured
      - not measured
      - not measured
    * - FF
-     - 175.7
-     - 159.1
-     - 217.2
-     - 58.1
-     - 185.0 to 223.3
+     - 180.8
+     - 156.1
+     - 223.5
+     - 67.4
+     - 187.3 to 212.7
 
 Each register's arrival is taken midway between its early and late latency,
 with the functional constraints (5% derates, BUFx2 driving the clock port)
 on the extracted database, as the clock-tree check measures it. The limits
 are 350 ps of insertion delay and 80 ps of skew (Plan, section Clock tree),
-and run 12 misses both at SS, by 1.2 and 4.7 ps, through one late group of
-fetch response registers and one early register (run records, run 12). The
-means are the sign-off command's clock arrival figures of run 12, and the
-rest is the clock-tree check's report of run 12.
+and run 13 misses both at SS, by 3.0 and 4.9 ps, through the CSR command
+registers behind one clock gate and a clock gate copy of two descriptor
+registers (run records, run 13). The means are the sign-off command's clock
+arrival figures, and the rest is the clock-tree check's report. The port
+registers lie within 37.1 ps of the mean at SS, against sign-off's bar of
+45.45 ps.
 
 reg_clk is 200 MHz and asynchronous to core_clk. Its 87 registers arrive at
-113.2 ps on average at SS (96.4 to 122.5), 82.2 ps at TT (70.4 to 89.0) and
-65.0 ps at FF (56.0 to 70.4). In the shift mode both clocks run at 100 MHz.
+109.2 ps on average at SS, 78.5 ps at TT and 61.5 ps at FF (run 13; the
+spread of run 12 was 96.4 to 122.5 ps at SS). In the shift mode both clocks run at 100 MHz.
 
 Port budgets
 ------------
@@ -231,33 +235,82 @@ placement, so their lengths are fixed when the layout is. The kit's scan flop
 has only an inverted output, so a chain inverts when it holds an odd number
 of flops.
 
-.. list-table:: chains of run 11
+.. list-table:: chains of run 13 (ECO variant)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
      - Inverting
-   * - 0, 7
+   * - 0
      - core_clk
-     - 584
+     - 594
      - no
-   * - 1 to 4, 6, 8 to 14
+   * - 1
      - core_clk
-     - 585
-     - yes
+     - 596
+     - no
+   * - 2
+     - core_clk
+     - 588
+     - no
+   * - 3
+     - core_clk
+     - 592
+     - no
+   * - 4
+     - core_clk
+     - 594
+     - no
    * - 5
      - core_clk
-     - 586
+     - 587
+     - yes
+   * - 6
+     - core_clk
+     - 597
+     - yes
+   * - 7
+     - core_clk
+     - 589
+     - yes
+   * - 8
+     - core_clk
+     - 590
+     - no
+   * - 9
+     - core_clk
+     - 599
+     - yes
+   * - 10
+     - core_clk
+     - 597
+     - yes
+   * - 11
+     - core_clk
+     - 579
+     - yes
+   * - 12
+     - core_clk
+     - 597
+     - yes
+   * - 13
+     - core_clk
+     - 587
+     - yes
+   * - 14
+     - core_clk
+     - 592
      - no
    * - 15
      - reg_clk
      - 85
      - yes
 
-The chains hold 8,859 flops. The reset synchronizers are the only registers
-outside them. The lengths are from the scan shift simulation of run 11's
-final database (``make scan-shift``), in which all 16 chains passed.
+The chains hold 8,963 flops. The reset synchronizers are the only registers
+outside them. The lengths are from the scan shift simulation of run 13's
+final database (``make scan-shift``), in which all 16 chains passed in 1,797
+cycles.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +451,7 @@ The tolerance of setup and hold covers the rounding of the written model.
 That of the outputs allows for the model's simplification of the driver's
 load where the wire from the output buffer to the pin is short.
 
-.. list-table:: check of the views of run 12
+.. list-table:: check of the views of run 13 (ECO variant)
    :header-rows: 1
 
    * - Model
@@ -406,48 +459,43 @@ load where the wire from the output buffer to the pin is short.
      - Hold arcs
      - Clock-to-output arcs
      - Beyond tolerance
-     - Largest difference
+     - Largest output difference
    * - SS
      - 940
      - 938
      - 398
-     - 6 arcs
-     - -4.6 ps, fetch_req_id[3]
+     - none
+     - -0.87 ps, scan_out[10]
    * - TT
      - 940
      - 938
      - 398
-     - 9 arcs
-     - -5.5 ps, fetch_req_id[3]
+     - none
+     - -0.86 ps, scan_out[10]
    * - FF
      - 940
      - 938
      - 398
-     - 10 arcs
-     - -6.5 ps, fetch_req_id[3]
+     - none
+     - -0.88 ps, scan_out[10]
    * - shift, SS
      - 944
      - 942
      - 398
-     - 6 arcs
-     - -4.6 ps, fetch_req_id[3]
+     - none
+     - -0.87 ps, scan_out[10]
    * - shift, FF
      - 944
      - 942
      - 398
-     - 10 arcs
-     - -6.5 ps, fetch_req_id[3]
+     - none
+     - -0.88 ps, scan_out[10]
 
 Every setup and hold arc agrees with the flat block within 0.01 ps in both
 modes, and the abstract matches the routed design in all 682 signal pins and
-its supply straps. With the scan ports buffered at the pin, the clock-to-output
-arcs beyond 3 ps fell from 38 outputs in run 11 to 6 to 10 arcs, the worst on
-fetch_req_id, whose register drives a long wire to its pin. The model is then
-up to 6.5 ps earlier than the flat block, so the level above would see their
-setup too optimistic by that much. The level above must add the differences
-listed in build/handoff_check/check.log to those arcs, or time them on the
-flat netlist with its parasitics, until those outputs are buffered at the
-pin.
+its supply straps. With every output port's buffer placed beside its pin,
+every clock-to-output arc agrees within 0.9 ps. In run 12, whose fetch_req_id
+buffers stood 78 um from their pins, 6 to 10 arcs were up to 6.5 ps early.
 
 The arcs of a port whose paths reach a macro may rest on the macros'
 typical view at SS and FF, and the check marks them as estimates. In run 11
@@ -464,8 +512,6 @@ Estimated and unchecked
 
 * Paths through the SRAM macros rest on their typical views at SS and FF,
   which the constraints derate by 10% in place of 5%.
-* The clock-to-output arcs of the 19 outputs listed above are up to 17.6 ps
-  early, and fail the check.
 * The arcs are checked without derates and uncertainty, and at one output
   load. The tables at other loads and the transition tables are not
   compared with the flat block.
@@ -482,11 +528,11 @@ Estimated and unchecked
 Sign-off status
 ---------------
 
-The block is not signed off. Run 12 of the run records, the database of
-release 1.0, is routed and has a GDS. Its full sign-off run meets setup
-(+3.6 ps) and hold (+2.5 ps) at every corner, the static IR drop (1.60% on
-VSS, 1.30% on VDD), DRC, LVS as a connectivity trace and the RTL comparison.
-It leaves 50 slew misses on the scan enable of the east clock gates, 16 port
-registers up to 52 ps after the mean clock arrival, and one clock pin with
-111 ps of slew at TT. The open items, with their figures, are listed in the
-project's pending list and in the README.
+Run 13's ECO variant, the database of release 1.0, passes every check of
+the sign-off command in both modes and at SS, TT and FF: setup (+30.2 ps at
+SS), hold (+2.0 ps at FF), slew and capacitance, clock slew and port skew,
+the static IR drop (1.61% on VSS, 1.30% on VDD), DRC, LVS as a connectivity
+trace, the RTL comparison and equivalence. The project's own clock-tree
+check misses its budget at SS by 3.0 ps of insertion and 4.9 ps of skew, and
+the drift and correlation measurements are open too. These items, with their
+figures, are listed in the project's pending list and in the README.

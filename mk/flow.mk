@@ -164,8 +164,10 @@ cell-check: final
 	grep -m1 "^FAIL cells:slvt_share " $(OWN_LOGS)/cells_fault.log
 
 route-picture: final
-	PICTURE_STAGE=6_final $(ORFS) run RUN_SCRIPT=flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture_final
-	$(PYTHON_EXE) flow/scripts/picture.py $(FLOW_REPORTS)/6_final_boxes.txt $(FLOW_REPORTS)/6_final.png
+	PICTURE_STAGE=6_final $(ORFS) FLOW_VARIANT=$(notdir $(FINAL_RESULTS)) run RUN_SCRIPT=flow/scripts/picture.tcl \
+	  RUN_LOG_NAME_STEM=picture_final
+	$(PYTHON_EXE) flow/scripts/picture.py $(dir $(FLOW_REPORTS))$(notdir $(FINAL_RESULTS))/6_final_boxes.txt \
+	  $(dir $(FLOW_REPORTS))$(notdir $(FINAL_RESULTS))/6_final.png
 
 # the routed design through every check of both modes, then the own checks and the hand-off views
 signoff: final

@@ -162,5 +162,47 @@ the measurement.
      - 50,605 cells synthesized, 7,875 final, 4,627 hold buffers
      - :doc:`fetch_boundary_run12`
 
+   * - 13a
+     - d7172de
+     - clock tree, three times, then a first global route that left 2
+       overflows on M6 (clock stage variants that were dropped)
+     - +57.2 (clock tree, the kept variant)
+     - 0
+     - +8.7 (clock tree)
+     - 2 (global route)
+     - \-
+     - \-
+     - :doc:`closure_run13`
+   * - 13
+     - d7172de
+     - GDS, full sign-off run: hold -6.0 ps on scan inputs, 1 slew pin
+     - +33.3 (extracted)
+     - 0 (extracted)
+     - -6.0 (extracted)
+     - 0 (global route)
+     - 0 router violations, DRC pass
+     - 50,492 cells synthesized, 7,846 final, 4,508 hold buffers
+     - :doc:`closure_run13`
+   * - 13, ECO
+     - d431678 (ECO script)
+     - ECO variant, full sign-off run: 1 slew pin at the new buffer's input
+     - +27.8 (extracted)
+     - 0 (extracted)
+     - +2.1 (extracted)
+     - \-
+     - 0 router violations, DRC pass
+     - 7,848 final
+     - :doc:`closure_run13`
+   * - 13, ECO 2
+     - 285eabc (ECO script)
+     - ECO variant, full sign-off run with every check passed; recorded
+     - +30.2 (extracted)
+     - 0 (extracted)
+     - +2.0 (extracted)
+     - \-
+     - 0 router violations, DRC pass
+     - 7,848 final
+     - :doc:`closure_run13`
+
 Changes tried on a few stages without a full run are recorded apart:
 :doc:`register_names`.

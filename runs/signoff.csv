@@ -1,19 +1,19 @@
 name,figure,value
-mrt,bench_cycles,42678
+mrt,bench_cycles,42793
 mrt,bench_hit_latency_cycles,7
 mrt,bench_hit_requests_per_kcycle,1000
 mrt,bench_hit_segments_per_kcycle,1000
 mrt,bench_merges_per_kcycle,1000
-mrt,cell_area_um2,7901.78
+mrt,cell_area_um2,7847.77
 mrt,core_area_um2,35871.4
 mrt,die_area_um2,36717.1
-mrt,excepted_endpoints,21826
+mrt,excepted_endpoints,21896
 mrt,exceptions,19
-mrt,hold_slack_ns,0.002526
+mrt,hold_slack_ns,0.002039
 mrt,max_delays_ns,15.909
 mrt,period_ns,0.909
-mrt,power_mw,76.2604
-mrt,setup_slack_ns,0.003579
-mrt,synth_cells,50178
-mrt,timed_endpoints,50220
-mrt,wire_length_um,459883
+mrt,power_mw,76.548
+mrt,setup_slack_ns,0.030202
+mrt,synth_cells,50492
+mrt,timed_endpoints,50827
+mrt,wire_length_um,468819

@@ -7,57 +7,54 @@ and sends one physical segment per page to the DMA engine. It merges the DMA eng
 one completion per request. The block is one flat level, `mrt`, on ASAP7 at 1.1 GHz (0.909 ns), with about
 50,000 cells and 14 SRAM macros, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![routed layout of run 12: cells coloured by unit as the legend names them, macros in blue with their names](runs/final_run12.png)
+![routed layout of run 13 (ECO variant): cells coloured by unit as the legend names them, macros in blue with their names](runs/final_run13.png)
 
 The specification is the set of documents under doc/: the Plan, the Interface document, the Integration notes,
 the Flow set-up manual, the Design review table and the Protocol models. Runs are recorded under runs/.
 
 ## Release 1.0 and its status
 
-Release 1.0 is the commit that carries this README. Its figures come from run 12, built from commit 95d716d
-(RTL, constraints and flow) and judged by the sign-off command on the routed database. The commits after
-95d716d change the bench, the documents, the reports and the ECO stage, which `make signoff` does not use while
-it stops in detailed routing. The block is **not signed off**: the full sign-off run of run 12 ends in SIGNOFF
-FAIL, and every miss stands in `signoff/pending` with its figure and cause. `make signoff` was not run from a
-clean checkout of the release commit, and `signoff run --release` was not run, since items are open.
+Release 1.0 is the commit that carries this README. Its figures come from run 13: the flow of commit d7172de
+(RTL, constraints and flow to GDS) and the ECO stage of commit 285eabc on that routed database, which is the
+database that `make signoff` ends with. Every check of the sign-off command passes on it, and
+`signoff run --record` wrote its figures to runs/signoff.csv. Four of the project's own checks stay open, each
+in `signoff/pending` with its figure and cause: the clock tree's insertion delay and skew budget at SS, the
+stage margins of synthesis and placement, and the global-route correlation against the ECO variant. The
+release record (Release 1.0, under doc/) says which runs of `make signoff` and `signoff run --release` were made.
 
-| Target | Specification | Measured (run 12) | Status |
+| Target | Specification | Measured (run 13, ECO variant) | Status |
 |---|---|---|---|
-| Setup WNS / TNS, SS, 5% OCV, extracted | 0 / 0 | +3.6 ps / 0 (TT +170.7 ps, FF +219.3 ps) | met |
-| Hold, SS and FF | met | +2.5 ps at SS, +2.8 ps at FF | met |
-| core_clk insertion delay / skew, routed tree (own check) | at most 350 / 80 ps | 351.2 / 84.7 ps at SS, 217.2 / 58.1 ps at FF | open |
-| Port registers within 5% of the period of the mean clock arrival | 45.45 ps | 51.8 ps, 16 of 753 registers | open |
-| Clock slew at the tree's pins | sign-off's limit | 111.4 ps against 60 ps at TT on one pin | open |
-| Data slew | 320 ps | 50 pins over, up to 383.5 ps at SS | open |
-| SLVT share of instances | at most 32% | 2.4% (1,379 of 57,897) | met |
-| Static IR drop per rail | at most 3% | VSS 1.60%, VDD 1.30% at 76.5 mW | met |
+| Setup WNS / TNS, SS, 5% OCV, extracted | 0 / 0 | +30.2 ps / 0 (TT +165.5 ps, FF +210.9 ps) | met |
+| Hold, SS, TT and FF | met | +6.3 ps at SS, +5.9 ps at TT, +2.0 ps at FF | met |
+| Port registers within 5% of the period of the mean clock arrival | 45.45 ps | 37.1 ps at SS, 0 of 752 over | met |
+| Clock slew at the tree's pins, TT | 60 ps | 53.9 ps | met |
+| Data slew / capacitance | 320 ps / Liberty | 0 pins over (worst 288.7 ps at SS) | met |
+| core_clk insertion delay / skew, routed tree (own check) | at most 350 / 80 ps | 353.0 / 84.9 ps at SS, 223.5 / 67.4 ps at FF | open |
+| SLVT share of instances | at most 32% | 2.3% | met |
+| Static IR drop per rail | at most 3% | VSS 1.61%, VDD 1.30% at 76.5 mW | met |
 | L1-hit latency | at most 9 cycles | 7 (bench on the RTL and both netlists) | met |
 | Requests / segments per kcycle on L1 hits | 1000 / 1000 | 1000 / 1000 | met |
 | Partial completions merged per kcycle | 1000 | 1000 | met |
-| Global-route to extracted delay, median of 200 worst paths, with the block's RC table | within 5% | 4.33% | met |
-| Stage margins cover the drift to the extracted result | drift covered | clock tree 49 of 60 ps, global route 35 of 45 ps; placement 115 ps against 70, synthesis 434 ps against 91 | open |
-| Die area (outline fixed at RTL freeze) | at most 36,718 um2 | 36,717 um2, 58.6% used | met |
-| RTL comparison (sign-off rtl) | every register proved | 8,978 of 8,979; one fed by a merged flop | open |
+| Global-route to extracted delay, median of 200 worst paths, with the block's RC table | within 5% | 5.16% against the ECO variant, 4.65% against the routed database before it | open |
+| Stage margins cover the drift to the extracted result | drift covered | clock tree 57 of 60 ps, global route 36 of 45 ps; placement 119 ps against 70, synthesis 384 ps against 91 | open |
+| Die area (outline fixed at RTL freeze) | at most 36,718 um2 | 36,717 um2, 58.5% used | met |
+| RTL comparison (sign-off rtl) | every register proved | 8,967 registers, 4 compare points on random cycles | met |
 | Coverage, lines / branches | 90% / 90% | 99.8% / 99.5% | met |
 | Mutants caught, all / control | 85% / 70% | 100% / 90% (survivors argued unobservable in the Plan) | met |
+| Timing models against the flat block | setup and hold 1 ps, output 3 ps | largest differences 0.00, 0.00 and 0.88 ps | met |
 
-Closed in run 12: setup, fed by the fetch ports registered at the block boundary and the L2 way choice given a
-cycle of its own; static IR drop, with a grid derived from the 3% budget and bumps modeled as pads; the register
-names of the miss entries in the RTL comparison, kept in synthesis; buffered scan ports; hold, with 4,627 hold buffers against run
-11's 6,349 after the chains were stitched by clock leaf; DRC, LVS as a connectivity trace, routing, grid,
-crossings, equivalence, the bench on both netlists, coverage and mutants in the sign-off command; scan shift
-through 16 chains, the four-state run, SLVT share, utilization and global-route correlation in the own checks;
-the hand-off views' setup, hold and abstract checks, each with its planted fault caught.
+Closed in run 13: the RTL comparison, with the descriptor check's status bits kept apart in synthesis; the clock
+slew and port skew misses, with sinks moved off trunk nets and far leaves and late port gates lifted a level in
+the clock stage; the data slew misses, with a third of the slew limit held in hand at global route and the ECO
+stage's buffer halfway along a long wire; the timing models' output arcs, with output port buffers beside
+their pins; and the ECO stage itself, which routes now that kept wires meeting a pin away from its access point
+are routed again. The ECO stage also closed hold on the first flops of four scan chains, which extraction read
+up to 6.0 ps short on the routed database.
 
-Open, each in `signoff/pending`: one register of the RTL comparison (u_split.lookup_status[1]), fed
-by a flop that synthesis merges with its equal neighbour; 50 slew pins on the scan enable of the east clock gates, which global route
-read under 256 ps; the fetch response registers behind one clock gate copy 52 ps after the mean, which also sets
-the insertion delay at SS 1.2 ps over its limit; one register that the clock stage's port step moved onto a
-trunk net, with 111 ps of clock slew at TT and the earliest arrival that sets the skew; the drift of synthesis
-and placement; clock-to-output arcs of the timing models up to 6.5 ps from the flat block on outputs with long
-driver wires. The ECO stage meant for the last slew misses stopped in detailed routing with DRT-1231 in three
-attempts, so `make signoff` judges the routed database itself. The causes and the next work are in the run
-record of run 12.
+Open, each in `signoff/pending`: the clock tree ends 3.0 ps past its 350 ps insertion budget on the CSR
+command registers behind one clock gate and begins 84.9 ps before that on a gate copy of two registers (three
+attempts, run record of run 13); synthesis and placement drift more than their margins; the global-route
+correlation is 5.16% against the ECO variant, whose new cells and rerouted nets global route never saw.
 
 Known weaknesses: the scan shift simulation does not see a clock gate whose test enable is cut while its
 functional enable stays high; the bench's fetch progress bounds (100 and 200 cycles) and its L1 hit and miss
@@ -65,8 +62,8 @@ counts in the protocol run rest on the plan's replay-protection rule; the bench 
 in the cycles of an L2 fill, and a core reset cannot show whether the caches were cleared, because every region
 must be written again after it and a descriptor write clears both caches; an explanatory comment in mrt_l2
 begins with a capital letter, against the team's style; the two surviving control mutants are argued
-unobservable by reading, since the tool's proof did not finish; the clock stage's port step picks a clock net
-by its sinks' distance and can take a trunk net, which left the clock slew and skew misses of run 12.
+unobservable by reading, since the tool's proof did not finish; the ECO stage runs no antenna check and places
+fillers after its routing, and its retry of a pin that loses its access has not yet been needed on a real run.
 
 ## Tools
 
@@ -91,6 +88,6 @@ again when the content of its inputs changes.
 | `make measure` | stage drift, global-route correlation and utilization of a finished run (MEASURE_RESULTS and MEASURE_FINAL name others); `make drift-classes` splits the drift by cause |
 | `make rc-table` | fits the per-layer R and C to the final extraction and writes `flow/rc_table.tcl` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF and for shift, netlist, SPEF and SDC in `build/handoff`, and their check against the flat block (`make handoff-faults` plants two faults in it) |
-| `make eco` | repairs the last violations of the routed database as the flow variant `eco` (stops in detailed routing on run 12, see the run record) |
-| `make signoff` | the whole flow to GDS, every sign-off check in both modes, the project's own checks and the hand-off views |
+| `make eco` | repairs the last violations of the routed database as the flow variant `eco`, the database that `make signoff` judges |
+| `make signoff` | the whole flow to GDS and its ECO variant, every sign-off check in both modes, the project's own checks and the hand-off views |
 | `make feed-points` | the modeled bumps' feed points for the sign-off set-up, from the floorplan's M9 straps |
