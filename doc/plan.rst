@@ -994,6 +994,11 @@ extraction.
      - 5.69%
      - -5.62%
 
+With flow/rc_table.tcl in use from run 12 on, the full runs measured 4.33%
+(run 12), 4.65% (run 13, the routed database) and 5.16% (run 13's ECO
+variant, whose 22 new or changed cells and 592 rerouted nets the global
+route did not hold).
+
 Most of the difference lies in the wires. The 200 extracted paths take
 553 ps on average, 75 ps of it in wires, and with the platform's table the
 global route gives them 15.4 ps less wire delay and 5.9 ps less cell delay.
@@ -1204,6 +1209,11 @@ tree and 35 ps at global route. The clock tree and global route are covered.
 Placement is not, although its margin rose from 45 to 70 ps, because repair
 and hold buffers after placement lengthen its worst paths further than run
 11's estimate allowed. Synthesis stays open for the reason given above.
+
+Run 13, whose ECO variant is the signed-off database, measured 384 ps at
+synthesis, 119 ps at placement, 57 ps at the clock tree and 36 ps at global
+route against that variant, with the same margins. The clock tree and
+global route stay covered, and placement and synthesis stay open.
 
 Scan and repair
 ---------------
