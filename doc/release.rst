@@ -38,7 +38,7 @@ Contents
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF and for shift,
 netlist, SPEF and SDC) are not committed. ``make handoff`` writes them from
-the routed database into build/handoff, and the Integration notes say how
+the ECO variant of the routed database into build/handoff, and the Integration notes say how
 they were checked.
 
 Signed off in run 13
@@ -86,3 +86,14 @@ Open items
 Runs of the release
 -------------------
 
+Two runs were made on commit ed770b0, the commit that first carried these
+figures, with the build folder linked to the cache of run 13. In a clean
+checkout, whose files were dated before the cache so that the flow's date
+rules left the stages whose inputs' content was unchanged, ``make signoff``
+rebuilt only the base run's GDS merge and ended its sign-off run in SIGNOFF
+PASS with 29 checks passed, the record of runs/signoff.csv among them. Its
+own checks passed for scan shift, the four-state run, the SLVT share,
+utilization and the hand-off views, and left open the clock-tree budget,
+the drift of synthesis and placement and the global-route correlation, each
+on the pending list. ``signoff run signoff/mrt.toml --release`` on the same
+database also ended in SIGNOFF PASS.

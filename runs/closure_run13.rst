@@ -202,6 +202,12 @@ on the same database.
      - 1.61% / 1.30%
      - 1.61% / 1.30%
 
+That ``--record`` run ended in SIGNOFF PASS with 28 checks passed. On commit
+ed770b0, ``make signoff`` from a clean checkout, with the build folder linked
+to run 13's cache, rebuilt only the base run's GDS merge and ended in SIGNOFF
+PASS with 29 checks passed, and ``signoff run --release`` ended in SIGNOFF
+PASS too.
+
 Own checks on the ECO variant: scan shift passes through all 16 chains
 (1,797 cycles), the four-state run passes, SLVT is 2.3% of the instances,
 utilization 58.5%, and the hand-off views pass every item of their check.

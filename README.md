@@ -16,8 +16,9 @@ the Flow set-up manual, the Design review table and the Protocol models. Runs ar
 
 Release 1.0 is the commit that carries this README. Its figures come from run 13: the flow of commit d7172de
 (RTL, constraints and flow to GDS) and the ECO stage of commit 285eabc on that routed database, which is the
-database that `make signoff` ends with. Every check of the sign-off command passes on it, and
-`signoff run --record` wrote its figures to runs/signoff.csv. Four of the project's own checks stay open, each
+database that `make signoff` ends with. The block is signed off: `make signoff` from a clean checkout of commit
+ed770b0 and `signoff run --release` both end in SIGNOFF PASS on it, and `signoff run --record` wrote its figures
+to runs/signoff.csv. Four of the project's own checks stay open, each
 in `signoff/pending` with its figure and cause: the clock tree's insertion delay and skew budget at SS, the
 stage margins of synthesis and placement, and the global-route correlation against the ECO variant. The
 release record (Release 1.0, under doc/) says which runs of `make signoff` and `signoff run --release` were made.
