@@ -17,7 +17,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
 
 # synthesis
-# ABC maps for 818 ps, the period less the 10% synthesis margin.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = flow/scripts/synth.tcl
 export SYNTH_ARGS = -noabc
@@ -34,8 +33,9 @@ export SYNTH_CLOCK_GATE_MIN = 8
 # partner for the merged ones (run 12), so these registers are kept as written.
 export SYNTH_KEEP_REGISTERS = u_desc.checked_status
 export ADDER_MAP_FILE =
+# The area script (ABC_AREA) maps every path for its least delay and sets no required time, so a shorter
+# mapping period changes nothing. Run 14b mapped for 519 ps and wrote the netlist of 818 ps byte for byte.
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 818
 
 # floorplan
 # The outline was fixed at RTL freeze from the synthesized netlist, 6,319 um2 of cells and 12,979 um2 of
@@ -70,25 +70,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/scripts/global_place.tcl
 export CLOCK_GATE_FANOUT = 24
 export CLOCK_GATE_SPAN = 20
-export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_SL
 export POST_RESIZE_TCL = flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/supplies.tcl
 export SCAN_CHAINS = 16
 export SCAN_REGISTER_CHAIN = 15
 
-# stage margins, from the drift that run 11 measured from each stage to the extracted result (plan, Stage
-# margins). Synthesis keeps 91 ps, the period less ABC_CLOCK_PERIOD_IN_PS, and its drift stays open.
+# stage margins, from the drift measured from each stage to the extracted result (plan, Stage margins).
+# Placement takes run 13's 119 ps. Synthesis has no margin of its own, and its drift stays open.
 export SETUP_SLACK_MARGIN = 45
-export PLACE_SLACK_MARGIN = 70
+export PLACE_SLACK_MARGIN = 125
 export CTS_SLACK_MARGIN = 60
 export GRT_SLACK_MARGIN = 45
 export HOLD_SLACK_MARGIN = 10
 
-# Before the tree, registers behind a clock gate are timed 36 ps late, the mean delay of a gate in run 11.
+# Before the tree, registers behind a clock gate are timed 29 ps late: run 11's routed mean of 36 ps for an
+# LVT gate, scaled by the SLVT gate's delay against the LVT one at global route (25.8 ps in run 14a, 31.7 ps
+# in run 13).
 export PRE_GLOBAL_PLACE_TCL = flow/scripts/gate_latency.tcl
-export CLOCK_GATE_LATENCY_PS = 36
+export CLOCK_GATE_LATENCY_PS = 29
 
-# wires before extraction, from the per-layer table fitted to run 11's extraction
+# wires before extraction, from the per-layer table fitted to run 13's extraction
 export LAYER_PARASITICS_FILE = flow/rc_table.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -6,15 +6,18 @@ include flow/config.mk
 # registers directly and get no tree of their own. The macro clock pins are off their nets while it is built, and each is then fed by a
 # buffer of its own from the register tree. Timing is repaired after that in the POST hook, once the
 # constraints have been read again against the built tree.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -clk_nets {core_clk reg_clk}
+# The tree and the macro clock buffers are SLVT. With LVT, run 13's routed tree reached 353 ps at SS, six
+# BUFx12 levels taking about 200 ps of it.
+export CLOCK_TREE_CELL = BUFx12_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CLOCK_TREE_CELL) -clk_nets {core_clk reg_clk}
 export PRE_CTS_TCL = flow/scripts/cts_prepare.tcl
 export POST_CTS_TCL = flow/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MRT_SDC = flow/sdc/flow.sdc
 
-# Registers clocked more than 70 ps before the latest one get a BUFx4 in front of them, which leaves 10 ps of
-# the 80 ps skew budget to routing.
-export CLOCK_BALANCE_PS = 70
+# Registers clocked more than 60 ps before the latest one get a BUFx4 in front of them, which leaves 20 ps of
+# the 80 ps skew budget to routing. Run 13, balanced to 70 ps, read 84.9 ps once routed.
+export CLOCK_BALANCE_PS = 60
 export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_L
 
 # Port registers are held within 20 ps of the registers' mean on the routed tree, less than half of the

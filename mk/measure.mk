@@ -11,10 +11,11 @@ DRIFT_ENDPOINTS = 1000
 UTILIZATION_MIN_PCT = 54
 UTILIZATION_MAX_PCT = 70
 
-# margins in use: synthesis maps for a shorter period, and later stages repair to a slack margin
-# A stage without a margin of its own (PLACE_SLACK_MARGIN and so on) repairs to SETUP_SLACK_MARGIN.
+# margins in use: later stages repair to a slack margin, and synthesis, which maps every path for its
+# least delay, has none. A stage without a margin of its own (PLACE_SLACK_MARGIN and so on) repairs to
+# SETUP_SLACK_MARGIN.
 config_margin = $(or $(shell sed -n 's/^export $(1) = *//p' flow/config.mk),$(STAGE_MARGIN_PS))
-SYNTH_MARGIN_PS := $(shell expr 909 - $$(sed -n 's/^export ABC_CLOCK_PERIOD_IN_PS = *//p' flow/config.mk))
+SYNTH_MARGIN_PS = 0
 STAGE_MARGIN_PS := $(shell sed -n 's/^export SETUP_SLACK_MARGIN = *//p' flow/config.mk)
 DRIFT_STAGES = synth:1_synth:$(SYNTH_MARGIN_PS) place:3_place:$(call config_margin,PLACE_SLACK_MARGIN) \
   cts:4_cts:$(call config_margin,CTS_SLACK_MARGIN) grt:5_1_grt:$(call config_margin,GRT_SLACK_MARGIN)
@@ -23,14 +24,20 @@ DRIFT_STAGES = synth:1_synth:$(SYNTH_MARGIN_PS) place:3_place:$(call config_marg
 
 measure: stage-drift route-correlation utilization-check
 
+# The table is fitted on the routed database that global route timed, on the nets of its worst setup paths.
+RC_PATH_COUNT = 1000
+
 rc-table:
-	test -f $(MEASURE_FINAL)/6_final.odb
+	test -f $(MEASURE_RESULTS)/6_final.odb
 	test -f $(MEASURE_RESULTS)/5_1_grt.odb
 	mkdir -p $(OWN_LOGS)
+	MEASURE_STAGE=final MEASURE_DB=$(MEASURE_RESULTS)/6_final.odb MEASURE_SDC=$(MEASURE_SDC) \
+	  CORRELATION_PATHS=$(OWN_LOGS)/rc_paths.txt CORRELATION_COUNT=$(RC_PATH_COUNT) \
+	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/route_correlation.tcl RUN_LOG_NAME_STEM=rc_paths
 	RC_DB=$(MEASURE_RESULTS)/5_1_grt.odb RC_GRT_VIEW_OUT=$(OWN_LOGS)/rc_grt_view.txt \
 	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/rc_table.tcl RUN_LOG_NAME_STEM=rc_table_grt
-	RC_DB=$(MEASURE_FINAL)/6_final.odb RC_GRT_VIEW=$(OWN_LOGS)/rc_grt_view.txt RC_TABLE=flow/rc_table.tcl \
-	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/rc_table.tcl RUN_LOG_NAME_STEM=rc_table
+	RC_DB=$(MEASURE_RESULTS)/6_final.odb RC_GRT_VIEW=$(OWN_LOGS)/rc_grt_view.txt RC_PATHS=$(OWN_LOGS)/rc_paths.txt \
+	  RC_TABLE=flow/rc_table.tcl $(MEASURE_ORFS) run RUN_SCRIPT=scripts/rc_table.tcl RUN_LOG_NAME_STEM=rc_table
 	@echo "a database without detailed routes must fail"
 	if RC_DB=$(MEASURE_RESULTS)/5_1_grt.odb RC_TABLE=$(OWN_LOGS)/rc_table_fault.tcl \
 	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/rc_table.tcl RUN_LOG_NAME_STEM=rc_table_fault > $(OWN_LOGS)/rc_table_fault.log 2>&1; then \

@@ -130,6 +130,35 @@ if {![llength $nets]} {
   error "$::env(RC_DB) holds no routed signal net"
 }
 
+# The table serves the timing of the worst setup paths, so the fit takes only the nets that those paths of
+# the extracted result cross (RC_PATHS, as the correlation check writes them). The clock tree's estimate
+# stays fitted on every clock net.
+set all_nets $nets
+if {[env_var_exists_and_non_empty RC_PATHS]} {
+  set on_paths {}
+  set stream [open $::env(RC_PATHS)]
+  while {[gets $stream row] >= 0} {
+    foreach pin [lindex $row 2] {
+      set name [lindex $pin 0]
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        set net [get_nets -of_objects $pin]
+      } elseif {[llength [get_ports -quiet $name]]} {
+        set net [[[[ord::get_db_block] findBTerm $name] getNet] getName]
+      } else {
+        error "$name of $::env(RC_PATHS) is not in $::env(RC_DB)"
+      }
+      dict set on_paths [get_full_name [get_nets $net]] 1
+    }
+  }
+  close $stream
+  set nets [lmap net $nets { expr {[dict exists $on_paths [lindex $net 5]] ? $net : [continue]} }]
+  puts "nets [llength $nets] on the paths of $::env(RC_PATHS)"
+  if {[llength $nets] < 100} {
+    error "too few nets on the paths of $::env(RC_PATHS) to fit"
+  }
+}
+
 # least squares without intercept, by the normal equations
 proc solve {matrix vector} {
   set size [llength $vector]
@@ -352,6 +381,9 @@ foreach {low high} {0 1 1 2 2 5 5 20 20 100 100 1e9} {
 # the table, in the library's units
 set table [open $::env(RC_TABLE) w]
 puts $table "# fit by scripts/rc_table.tcl to the extraction of [file tail $::env(RC_DB)] ([llength $nets] nets)"
+if {[env_var_exists_and_non_empty RC_PATHS]} {
+  puts $table "# on the nets of its [exec wc -l < $::env(RC_PATHS)] worst setup paths"
+}
 if {[llength $grt_nets]} {
   puts $table "# metal resistance fit on the global routes of [llength $grt_nets] of them, with their vias"
 }
@@ -363,7 +395,7 @@ foreach layer $metals {
     [sta::resistance_sta_ui [dict get $resistance $layer]] [sta::capacitance_sta_ui [dict get $capacitance $layer]]]
 }
 foreach type {signal clock} {
-  lassign [fit_wire $nets $type] wire_resistance wire_capacitance
+  lassign [fit_wire [expr {$type eq "clock" ? $all_nets : $nets}] $type] wire_resistance wire_capacitance
   puts $table [format "set_wire_rc -%s -resistance %.5e -capacitance %.5e" $type \
     [sta::resistance_sta_ui $wire_resistance] [sta::capacitance_sta_ui $wire_capacitance]]
 }

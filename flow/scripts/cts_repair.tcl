@@ -68,7 +68,7 @@ foreach net [$block getNets] {
 # Each macro clock pin gets a BUFx12 of its own beside it, fed from the register tree's net whose arrival,
 # with the wire to the buffer and the buffer itself, comes nearest the registers' mean. On a leaf, the
 # macro's 25 fF clock pin arrived 110 to 130 ps after the registers, more than hold repair could make up.
-set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set master [[ord::get_db] findMaster $::env(CLOCK_TREE_CELL)]
 set count 0
 foreach pair $macro_clock_pins {
   lassign $pair iterm clock

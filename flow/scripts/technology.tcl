@@ -68,7 +68,7 @@ foreach pattern {*_ASAP7_75t_R *_ASAP7_75t_SL} {
 }
 
 # clock tree, hold, tie, tap and filler cells
-set clock_buffers [need clock {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}]
+set clock_buffers [need clock {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}]
 set hold_buffers [need hold {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L}]
 set tie_high [need tie TIEHIx1_ASAP7_75t_L]
 set tie_low [need tie TIELOx1_ASAP7_75t_L]
