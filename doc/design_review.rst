@@ -93,8 +93,8 @@ Testbench runs are named by their plusargs. The Murphi models are run by
        the L2 macros.
      - serious
      - The tree builder builds the whole tree from the south-edge port, with
-       M5 wire estimates and BUFx12 in LVT. Macro clock pins are connected
-       to the register tree after it is built.
+       M5 wire estimates and BUFx12 (SLVT since run 14, LVT before). Macro
+       clock pins are connected to the register tree after it is built.
      - clock-tree insertion and skew script, on every routed run
    * - 10
      - Event counters and RIGHTS_MASK held in reg_clk would see 5.5 core

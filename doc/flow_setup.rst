@@ -60,7 +60,7 @@ The block sets these values of its own, by stage.
    * - libraries
      - ASAP7_USE_VT
      - LVT RVT SLVT
-     - the first flavour gives flops, clock buffers and ties
+     - the first flavour gives flops and ties
    * - libraries
      - CORNER, CORNERS
      - WC, then slow and fast
@@ -69,10 +69,6 @@ The block sets these values of its own, by stage.
      - SYNTH_ARGS, ABC_AREA, ADDER_MAP_FILE
      - -noabc, 1, empty
      -
-   * - synthesis
-     - ABC_CLOCK_PERIOD_IN_PS
-     - 818
-     - the period less the synthesis margin
    * - synthesis
      - SYNTH_CLOCK_GATE, SYNTH_CLOCK_GATE_MIN
      - ICGx1, 8 registers
@@ -135,8 +131,10 @@ otherwise overwrite them.
      - synthesis maps to LVT. Repair may reach SLVT, within the share set in
        the Plan (section Flow set-up), and RVT serves hold buffers.
    * - clock-tree buffers
-     - BUFx12, BUFx8, BUFx6f and BUFx4, LVT
-     - the tree itself is built of BUFx12 alone (``CTS_ARGS``)
+     - BUFx12, BUFx8, BUFx6f and BUFx4, SLVT
+     - the tree itself is built of BUFx12 alone (``CLOCK_TREE_CELL`` in
+       ``CTS_ARGS``), in SLVT to keep the insertion delay within budget
+       (Plan, section Clock tree)
    * - hold buffers
      - BUFx2 and BUFx3 in RVT, BUFx2 in LVT
      - RVT is free for hold buffers (Plan, section Flow set-up)
@@ -158,7 +156,11 @@ unit length on each of M1 to M7, from ``flow/rc_table.tcl``, which
 ``LAYER_PARASITICS_FILE`` in flow/config.mk names. ``make rc-table`` fits the
 table to the extraction of a finished run and writes the file. Resistance is
 fitted on the global router's own wire lengths less its vias, and
-capacitance on the routed lengths. The error of each layer against
+capacitance on the routed lengths. Both are fitted only on the nets of the
+1,000 worst setup paths of the routed database that global route timed
+(``RC_PATH_COUNT``), because the table serves their timing, and the many
+short nets elsewhere pulled the fit to values that read those paths too
+fast. The clock wire estimate stays fitted on every clock net. The error of each layer against
 extraction, and why a per-layer capacitance cannot follow the coupling to
 each net's neighbours, are given in the Plan (section Parasitics before
 extraction). The requirement on the table is that the median global-route
@@ -174,15 +176,17 @@ Stage margins
 -------------
 
 Every stage repairs setup to a margin equal to the drift measured from that
-stage to the extracted, routed result. Synthesis takes its margin as a
-shorter mapping period (``ABC_CLOCK_PERIOD_IN_PS``). Placement, the clock
+stage to the extracted, routed result. Synthesis has none of its own: the
+ABC area script (``ABC_AREA``) maps every path for its least delay and sets
+no required time, so a shorter mapping period (``ABC_CLOCK_PERIOD_IN_PS``)
+gives the same netlist. Placement, the clock
 tree and global routing take ``PLACE_SLACK_MARGIN``, ``CTS_SLACK_MARGIN`` and
 ``GRT_SLACK_MARGIN``, which their hooks copy into ``SETUP_SLACK_MARGIN`` for
 the flow's repair. Before the tree, registers behind a clock gate are timed
 ``CLOCK_GATE_LATENCY_PS`` late by ``gate_latency.tcl``, so that placement sees
 the delay of the gate. The statistic, the drift measured and the margins in
 use are given in the Plan (section Stage margins). A new block starts from
-margins of 10% for synthesis and 5% for the other stages and measures its own
+margins of 5% for the stages after synthesis and measures its own
 drift with ``make stage-drift`` and ``make drift-classes`` after its first
 full run.
 
@@ -196,12 +200,12 @@ insertion delay and 80 ps of skew at the registers.
    ICGx1 gate, with the test enable tied low. ``scan_swap.tcl`` connects
    the test enables to scan_en after the floorplan.
 #. After global placement, ``clock_gates.tcl`` splits every gate into ICGx4
-   copies of at most 24 registers within 20 um, each placed among its
+   (SLVT, ``CLOCK_GATE_CELL``) copies of at most 24 registers within 20 um, each placed among its
    registers, with the clock, enable and test enable of the original.
 #. Before the tree, ``cts_prepare.tcl`` estimates clock wires with the
    resistance and capacitance of M5 and takes the 14 macro clock pins off
    their nets.
-#. The tree builder is given only the clock port nets and BUFx12, so it ends
+#. The tree builder is given only the clock port nets and BUFx12 in SLVT, so it ends
    at the clock gates and the free registers.
 #. ``cts_repair.tcl`` hangs every macro clock pin on a BUFx12 of its own,
    fed from the register-tree net whose arrival comes nearest the
@@ -209,7 +213,7 @@ insertion delay and 80 ps of skew at the registers.
    clock gate that the tree builder left on a trunk net, or more than
    25 um from its leaf's driver (``CLOCK_SINK_REACH_UM``), to the leaf whose
    driver stands nearest. It puts a BUFx4 in front of every register clocked
-   more than 70 ps before the latest one (``CLOCK_BALANCE_PS``), and holds
+   more than 60 ps before the latest one (``CLOCK_BALANCE_PS``), and holds
    every register that captures from an input port or launches to an output
    port within a window about the registers' mean arrival: by moving it or
    its clock gate to another leaf that already spans it, by a buffer for an

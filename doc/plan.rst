@@ -616,8 +616,12 @@ registers directly. With one gate for each enable, the tree builder hung up
 to three levels of buffers below a gate, and the gate's clock pin ran about
 190 ps ahead of its registers, which every enable path into the gate lost.
 Clock wires are estimated with the resistance and capacitance of M5, because
-the platform's default estimate overstates them, and the tree is built of
-BUFx12 in LVT. The clock pins of the 14 macros are disconnected while the
+the platform's default estimate overstates them. The tree is built of BUFx12,
+and the tree buffers, the macro clock buffers and the clock gates are SLVT.
+With LVT, run 13's routed tree reached 353.0 ps at the slow corner, of which
+six BUFx12 levels took about 200 ps. The same placement with SLVT clock cells
+(run 14a) estimated the latest register at 316.9 ps after the tree against
+372.7 ps. The clock pins of the 14 macros are disconnected while the
 tree is built and are then connected to the register tree, each by a buffer
 of its own on the leaf whose arrival comes nearest the registers' mean.
 Left to itself, the tree builder puts the macros on a tree of their own,
@@ -639,7 +643,7 @@ After the tree, three steps run on the estimated wires, in this order.
      - a move to the leaf whose driver stands nearest
    * - early registers
      - every register
-     - at most 70 ps before the latest
+     - at most 60 ps before the latest
      - a BUFx4 in front of them on their leaf
    * - port registers
      - registers that capture from an input port or launch to an output port
@@ -683,6 +687,11 @@ two at most, because every sink added there slows all the leaves below it.
 A BUFx4 of its own fed from that net was tried first on run 13's tree, and
 made the gates 15 ps later, since its wire on the net above ran to the far
 end of the leaf.
+
+The early-register window leaves 20 ps of the skew budget to routing.
+Run 13, balanced to 70 ps on the estimated tree, read 84.9 ps of skew once
+routed, because the latest registers sat on leaves whose wires from the level
+above ran 69 to 94 um and came out slower than estimated.
 
 The constraints are read again only after both steps, so that the reference
 register of the port budgets is chosen on the finished tree.
@@ -878,9 +887,10 @@ Flow set-up
 The technology set-up is written by a script from the installed platform at
 build time. It covers the don't-use, clock-tree, hold-buffer, tie, tap and
 filler lists, and only removes or narrows what the platform offers. LVT is
-the main flavour (flops, clock buffers and most logic). SLVT is used by
-timing repair only and may make up at most 32% of the instances. RVT is free
-for hold buffers.
+the main flavour (flops and most logic). The clock tree buffers and the clock
+gates are SLVT (Clock tree). Otherwise SLVT is used by timing repair only,
+and it may make up at most 32% of the instances. RVT is free for hold
+buffers.
 
 Sign-off holds scan_en at 0 in func. In shift it times scan_en as an input
 with the shift budget, together with the scan paths and the clock gates'
@@ -1624,5 +1634,20 @@ the paths from the fetch ports are these.
 
 Synthesis of the changed RTL gives 50,460 cells (run 11: 50,192), of which
 u_miss has 15,429 cells and 3,363 flops (15,163 and 3,311), and the outline
-fixed at the freeze is kept. The change has not yet been placed and routed,
-so the setup figure of run 11 stays open until the next full run.
+fixed at the freeze is kept. Run 12 was the first full run of the changed
+RTL.
+
+One change was made to the clock plan after the freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Section
+   * - The clock tree buffers, the macro clock buffers and the clock gates
+       are SLVT instead of LVT, and the early-register window is 60 ps
+       instead of 70 ps.
+     - Run 13's routed tree had 353.0 ps of insertion delay and 84.9 ps of
+       skew at the slow corner, against 350 ps and 80 ps.
+     - Clock tree
