@@ -655,13 +655,15 @@ After the tree, three steps run on the estimated wires, in this order.
 
 The port budgets count from the registers' mean arrival (Timing budgets), so
 a port register clocked away from it loses that time from its port paths.
-Port registers must lie within 20 ps of the mean on the routed tree at the
-slow corner. Less than half of sign-off's bar of 5% of the period is used,
-and the rest covers the drift of later stages. The window on the estimated
+Sign-off holds port registers within 5% of the period (45.45 ps) of the mean
+at every corner. The clock stage aims at 20 ps on the routed tree at the
+slow corner, which leaves the rest of sign-off's bar to the drift of later
+stages. The aim was not reached: run 13's routed tree read 37.1 ps. The window on the estimated
 tree leans late because, against the mean, the routed arrivals of run 11's
 port registers came out up to 11 ps earlier and up to 4 ps later than
-estimated, for nine in ten of them. A balance buffer adds 25 to 28 ps to a
-few registers, about the window's width, so an early register that is given
+estimated, for nine in ten of them. The balance and port buffers are BUFx4
+in LVT, whose 25 to 28 ps at the slow corner both windows count on. A
+balance buffer adds this to a few registers, about the window's width, so an early register that is given
 one can land a few ps past the window's late edge. A register moves to another leaf only where no clock gate lies
 between that leaf and the port. A gated register is shifted by moving its
 gate, which shifts the gate's other registers alike. The port registers are
@@ -672,8 +674,10 @@ name none.
 
 The first step takes what the tree builder leaves at the edges of its
 clusters. In run 12 it hung u_csr.u_core.read_valid on a trunk net whose
-driver stood 112 um away, which gave 111 ps of clock slew against the limit
-of 60 ps. A leaf spread further than 25 um also reads faster on the
+driver stood 112 um away, which gave 111 ps of clock slew against
+sign-off's limit of 60 ps, which applies at the register clock pins at the
+typical corner. The constraints set no slew limit of their own on clock
+paths. A leaf spread further than 25 um also reads faster on the
 estimated M5 wires than once routed. Run 12's fetch response registers sat
 behind a clock gate 43 um from its leaf's driver, on a leaf whose wire ran
 on to four macro clock buffers. They arrived 25.6 ps after the mean on the
@@ -1163,12 +1167,18 @@ keeps hold buffers off paths within that margin at the tree. Without hold
 buffers on setup paths the placement figure would be 81 ps, so the
 placement margin does not count on it and the rest is left to the tree.
 
-Synthesis cannot see the distance between units, and ABC's period applies
-to every path alike. With the gate latency its margin would come to
-376 ps (41%), which as an ABC period of 533 ps would map every path for a
-distance that only the fetch data to the L1 data macros has. ABC keeps its
-period of 818 ps, and the synthesis margin stays short of its drift. The
-drift of these paths is covered at placement, where their wires exist.
+Synthesis cannot see the distance between units. With the gate latency its
+margin would come to 376 ps (41%) on run 11's paths. The block is mapped by
+ABC's area script (ABC_AREA), which maps every path for its least delay and
+sets no required time, so a mapping period carries no margin. Run 14b mapped
+for 519 ps and wrote the netlist of 818 ps byte for byte, so the 91 ps
+counted as the synthesis margin up to run 13 was never applied. Run 14c
+mapped with the tool's default ABC script, which does take the period, at
+525 ps. It gave 41,040 cells and 11% less cell area, but its 64-bit bounds
+arithmetic missed by 663.8 ps after placement and repair, against +47.0 ps
+for the area script's netlist in run 14. Synthesis therefore has no margin
+of its own, and the drift of its paths is covered at placement, where their
+wires exist.
 
 The clock tree and global route have no class split here. The clock tree
 takes its measured 74 ps, and global route keeps 45 ps against its 40 ps.
