@@ -159,8 +159,19 @@ dict for {name entry} $arrivals {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
+
+  # A gated register keeps its gate, so the gate above it moves instead, through any buffer between them.
+  # Run 14's first ECO moved a register from a port buffer behind a gate to an ungated net, which dropped
+  # the gate's enable from it (sign-off equiv and the workload on the final netlist failed).
   set driver [[$iterm getNet] getFirstOutput]
-  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {![ungated [$iterm getNet]] && ($driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]])} {
+    utl::warn FLW 949 "[get_full_name $pin]: no clock gate or ungated net above it, left in place"
+    continue
+  }
+  if {![ungated [$iterm getNet]]} {
     set gate [$driver getInst]
     if {[dict exists $moved_gates [$gate getName]]} {
       continue
