@@ -183,8 +183,10 @@ signoff: final
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/mrt/eco
 FINAL_RESULTS = $(ECO_RESULTS)
 ECO_STAMP = $(FLOW_WORK)/eco.stamp
+# The ECO reads clock slew at SS, where run 14's worst register clock pin read 77.0 ps for 61.8 ps at TT, the
+# corner of sign-off's 60 ps limit.
 ECO_SETTINGS = ECO_PORT_CLOCK_PS=20 ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=2 ECO_SLEW_PS=300 \
-  ECO_SLEW_CELL=BUFx4_ASAP7_75t_L ECO_SLEW_REACH_UM=40 ECO_CLOCK_SLEW_PS=80
+  ECO_SLEW_CELL=BUFx4_ASAP7_75t_L ECO_SLEW_REACH_UM=40 ECO_CLOCK_SLEW_PS=70
 
 $(FLOW_WORK)/eco.hash: FORCE
 	(cat flow/scripts/eco.tcl $(FLOW_RESULTS)/6_final.odb; echo '$(ECO_SETTINGS)') | sha1sum | cmp -s - $@ || \

@@ -197,6 +197,27 @@ dict for {name entry} $arrivals {
 }
 utl::info FLW 947 "ECO: $late late port registers or their gates and $slow_clocks slow clock pins moved to other nets"
 
+# A clock gate whose own registers read a slow edge takes the next larger gate of its flavour. In run 14 the
+# far registers of two gate copies of u_miss's entry roots, 21 registers within 19 um, read up to 61.8 ps at
+# TT against sign-off's 60 ps, and 56.6 ps with ICGx5 on the same wires.
+set larger_gates {}
+dict for {name entry} $arrivals {
+  lassign $entry pin arrival
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$slew <= $::env(ECO_CLOCK_SLEW_PS) || $driver eq "NULL"} {
+    continue
+  }
+  set gate [$driver getInst]
+  if {[regexp {^ICGx4_(ASAP7_75t_[A-Z]+)$} [[$gate getMaster] getName] -> flavour]} {
+    dict set larger_gates [$gate getName] ICGx5_$flavour
+  }
+}
+dict for {gate cell} $larger_gates {
+  replace_cell [get_cells $gate] [get_lib_cells $cell]
+}
+utl::info FLW 950 "ECO: [dict size $larger_gates] clock gates with a slow edge at their registers made larger"
+
 # From here the nets that the repair adds or splits are estimated from the placement, and every other net
 # keeps its extraction. Timed without wire (EST-0027), four endpoints behind a new slew buffer of run 12's
 # ECO came out 1.3 ps short after routing. The estimate follows the clock pin moves above, which it does not
