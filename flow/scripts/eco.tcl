@@ -214,7 +214,7 @@ dict for {name entry} $arrivals {
   }
 }
 dict for {gate cell} $larger_gates {
-  replace_cell [get_cells $gate] [get_lib_cells $cell]
+  replace_cell [get_cells $gate] [lindex [get_lib_cells $cell] 0]
 }
 utl::info FLW 950 "ECO: [dict size $larger_gates] clock gates with a slow edge at their registers made larger"
 
