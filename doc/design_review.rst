@@ -6,9 +6,11 @@ working concrete cases through it. Each row is a fault shown with a failing
 case. Rows 1 to 10 come from the review of the first plan, rows 11 to 15
 from its second review, rows 16 to 21 from the review of the changes made at
 RTL freeze (clock gates split after placement, scan enable by mode, fetch
-response capture), and row 22 from the review of the L2 fill's early way
-choice. Every row but row 22, which is accepted, is fixed in the Plan and
-the Interface document or in the file named.
+response capture), row 22 from the review of the L2 fill's early way
+choice, rows 23 to 29 from the review of the registered fetch boundary, and
+rows 30 to 34 from the review of the SLVT clock cells. Every row but row 22,
+which is accepted, is fixed in the Plan and the Interface document or in the
+file named.
 
 Testbench runs are named by their plusargs. The Murphi models are run by
 ``make model``.
@@ -272,3 +274,49 @@ Testbench runs are named by their plusargs. The Murphi models are run by
      - The Interface document states it. The engines and the host channel are
        reset with the block (row 8).
      - Interface document, resets
+   * - 30
+     - SLVT clock cells shorten the insertion delay by different amounts at
+       each corner. With run 13's tree and its clock cells swapped to SLVT,
+       the mean fell by 41.4 ps at SS and by 12.8 ps at FF. An engine
+       balanced to the SS figure with LVT's ratio between corners would
+       clock 11.8 ps before the block's mean at FF, where 20 input-port hold
+       endpoints (fetch_rsp_data into u_miss.l2_fill_data among them) have
+       less slack than that. Engines balanced to release 1.0's figures would
+       be 41.4 ps late at SS.
+     - serious
+     - The integration notes give the mean insertion delay at SS, TT and FF
+       of the run being handed off, require the engines to meet the mean at
+       SS and at FF separately, and name the block's clock cells, so that an
+       engine built of the same cells follows it across corners.
+     - Integration notes, Clocks; clock-tree check and sign-off's clock
+       arrival figures of run 14 at SS and FF
+   * - 31
+     - The plan gave the clock slew limit of 60 ps without its corner. A
+       register clock pin of run 13's tree reads 66.3 ps at SS with SLVT
+       cells, on a leaf fed by a trunk wire of 84 to 94 um, while sign-off
+       reads 53.9 ps at the typical corner.
+     - moderate
+     - The Plan states that the limit is sign-off's, at the register clock
+       pins at the typical corner, and that the constraints set no clock
+       slew limit of their own.
+     - Plan, Clock tree; sign-off's clock check of run 14
+   * - 32
+     - The section on what each stage can see still gave the LVT gate's
+       36 ps, the 70 ps placement margin and the 818 ps mapping period.
+     - minor
+     - Updated to the settings of run 14 (29 ps, 125 ps, no mapping period).
+     - Plan, Stage margins
+   * - 33
+     - The plan did not say which flavour the balance and port buffers are.
+       An SLVT BUFx4 adds 21 to 23 ps instead of 25 to 28 ps, which both
+       windows count on.
+     - minor
+     - The Plan states that they stay LVT BUFx4.
+     - Plan, Clock tree
+   * - 34
+     - The plan required port registers within 20 ps of the mean on the
+       routed tree at SS. Run 13 read 37.1 ps.
+     - minor
+     - The Plan gives 20 ps as the clock stage's aim, with the figure
+       reached, and sign-off's bar of 45.45 ps as the requirement.
+     - Plan, Clock tree; sign-off's port skew check of run 14

@@ -9,11 +9,10 @@ copy has its own neighbours, clocks and resets. The ports and registers are
 specified in the Interface document, and the budgets and the floorplan in
 the Plan.
 
-The clock, scan and view figures below are those of run 13's ECO variant in
-the run records, the database of release 1.0, and the other figures are run
-11's where a section says so. The sign-off command passes on that database,
-and the project's own clock-tree budget is missed at SS (see Sign-off
-status).
+The clock, scan and view figures below are those of run 14's ECO variant in
+the run records, the database of release 1.1, and the other figures are run
+11's where a section says so. The sign-off command and the project's own
+clock-tree check pass on that database (see Sign-off status).
 
 Clocks
 ------
@@ -25,7 +24,7 @@ host interface's registers on the fetch channel are clocked at that delay
 too, or the difference is taken from the channel's budget. The earliest and
 latest register give the range of the block's own tree around that mean.
 
-.. list-table:: core_clk insertion delay at the registers, run 13 (ECO variant)
+.. list-table:: core_clk insertion delay at the registers, run 14 (ECO variant)
    :header-rows: 1
 
    * - Corner
@@ -35,38 +34,44 @@ latest register give the range of the block's own tree around that mean.
      - Skew (ps)
      - Macro clock pins (ps)
    * - SS
-     - 304.8
-     - 268.1
-     - 353.0
-     - 84.9
-     - 313.8 to 341.9
+     - 264.7
+     - 242.4
+     - 313.2
+     - 70.8
+     - 274.6 to 289.5
    * - TT
-     - 225.4
+     - 201.0
      - not measured
      - not measured
      - not measured
      - not measured
    * - FF
-     - 180.8
-     - 156.1
-     - 223.5
-     - 67.4
-     - 187.3 to 212.7
+     - 166.6
+     - 151.6
+     - 209.8
+     - 58.2
+     - 175.6 to 187.5
 
 Each register's arrival is taken midway between its early and late latency,
 with the functional constraints (5% derates, BUFx2 driving the clock port)
 on the extracted database, as the clock-tree check measures it. The limits
 are 350 ps of insertion delay and 80 ps of skew (Plan, section Clock tree),
-and run 13 misses both at SS, by 3.0 and 4.9 ps, through the CSR command
-registers behind one clock gate and a clock gate copy of two descriptor
-registers (run records, run 13). The means are the sign-off command's clock
-arrival figures, and the rest is the clock-tree check's report. The port
-registers lie within 37.1 ps of the mean at SS, against sign-off's bar of
+and run 14 meets both at every corner. The means are the sign-off command's
+clock arrival figures, and the rest is the clock-tree check's report. The
+port registers lie within 22.3 ps of the mean at SS, against sign-off's bar of
 45.45 ps.
 
+The tree is built of BUFx12 in SLVT, with ICGx4 and ICGx5 clock gates in
+SLVT, so its delay changes from FF to SS by a ratio of its own (1.59 on
+the means above). An engine must therefore meet the block's mean at SS and
+at FF separately, not one figure scaled across corners. An engine whose
+clock comes early at FF takes that time from the block's input hold:
+at FF the worst input hold slack is 3.7 ps (fetch_rsp_data[53] into u_miss.l2_fill_data[53]), and 40 input hold endpoints have less than 12 ps, so an engine clock may come at most 3.7 ps before the block's mean there. Engines built with the same clock cells follow the block across
+corners. Release 1.0 gave 304.8 ps at SS and 180.8 ps at FF, and engines
+balanced to those figures would now be late.
+
 reg_clk is 200 MHz and asynchronous to core_clk. Its 87 registers arrive at
-109.2 ps on average at SS, 78.5 ps at TT and 61.5 ps at FF (run 13; the
-spread of run 12 was 96.4 to 122.5 ps at SS). In the shift mode both clocks run at 100 MHz.
+94.2 ps on average at SS, 69.9 ps at TT and 56.6 ps at FF (run 14). In the shift mode both clocks run at 100 MHz.
 
 Port budgets
 ------------
@@ -235,7 +240,7 @@ placement, so their lengths are fixed when the layout is. The kit's scan flop
 has only an inverted output, so a chain inverts when it holds an odd number
 of flops.
 
-.. list-table:: chains of run 13 (ECO variant)
+.. list-table:: chains of run 14 (ECO variant)
    :header-rows: 1
 
    * - Chain
@@ -244,59 +249,59 @@ of flops.
      - Inverting
    * - 0
      - core_clk
-     - 594
+     - 592
      - no
    * - 1
      - core_clk
-     - 596
-     - no
+     - 601
+     - yes
    * - 2
      - core_clk
-     - 588
-     - no
+     - 591
+     - yes
    * - 3
      - core_clk
      - 592
      - no
    * - 4
      - core_clk
-     - 594
+     - 584
      - no
    * - 5
      - core_clk
-     - 587
-     - yes
+     - 592
+     - no
    * - 6
      - core_clk
-     - 597
-     - yes
+     - 592
+     - no
    * - 7
      - core_clk
-     - 589
+     - 591
      - yes
    * - 8
      - core_clk
-     - 590
-     - no
+     - 595
+     - yes
    * - 9
      - core_clk
-     - 599
+     - 589
      - yes
    * - 10
      - core_clk
-     - 597
+     - 591
      - yes
    * - 11
      - core_clk
-     - 579
-     - yes
+     - 592
+     - no
    * - 12
      - core_clk
-     - 597
+     - 601
      - yes
    * - 13
      - core_clk
-     - 587
+     - 583
      - yes
    * - 14
      - core_clk
@@ -308,9 +313,9 @@ of flops.
      - yes
 
 The chains hold 8,963 flops. The reset synchronizers are the only registers
-outside them. The lengths are from the scan shift simulation of run 13's
-final database (``make scan-shift``), in which all 16 chains passed in 1,797
-cycles.
+outside them. The lengths are from the scan shift simulation of run 14's
+final database (``make scan-shift``), in which all 16 chains passed in
+1,803 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +456,7 @@ The tolerance of setup and hold covers the rounding of the written model.
 That of the outputs allows for the model's simplification of the driver's
 load where the wire from the output buffer to the pin is short.
 
-.. list-table:: check of the views of run 13 (ECO variant)
+.. list-table:: check of the views of run 14 (ECO variant)
    :header-rows: 1
 
    * - Model
@@ -465,36 +470,36 @@ load where the wire from the output buffer to the pin is short.
      - 938
      - 398
      - none
-     - -0.87 ps, scan_out[10]
+     - -1.05 ps, req_ready
    * - TT
      - 940
      - 938
      - 398
      - none
-     - -0.86 ps, scan_out[10]
+     - -1.02 ps, req_ready
    * - FF
      - 940
      - 938
      - 398
      - none
-     - -0.88 ps, scan_out[10]
+     - -1.01 ps, req_ready
    * - shift, SS
      - 944
      - 942
      - 398
      - none
-     - -0.87 ps, scan_out[10]
+     - -1.05 ps, req_ready
    * - shift, FF
      - 944
      - 942
      - 398
      - none
-     - -0.88 ps, scan_out[10]
+     - -1.01 ps, req_ready
 
 Every setup and hold arc agrees with the flat block within 0.01 ps in both
 modes, and the abstract matches the routed design in all 682 signal pins and
 its supply straps. With every output port's buffer placed beside its pin,
-every clock-to-output arc agrees within 0.9 ps. In run 12, whose fetch_req_id
+every clock-to-output arc agrees within 1.1 ps. In run 12, whose fetch_req_id
 buffers stood 78 um from their pins, 6 to 10 arcs were up to 6.5 ps early.
 
 The arcs of a port whose paths reach a macro may rest on the macros'
@@ -528,11 +533,9 @@ Estimated and unchecked
 Sign-off status
 ---------------
 
-Run 13's ECO variant, the database of release 1.0, passes every check of
-the sign-off command in both modes and at SS, TT and FF: setup (+30.2 ps at
-SS), hold (+2.0 ps at FF), slew and capacitance, clock slew and port skew,
-the static IR drop (1.61% on VSS, 1.30% on VDD), DRC, LVS as a connectivity
-trace, the RTL comparison and equivalence. The project's own clock-tree
-check misses its budget at SS by 3.0 ps of insertion and 4.9 ps of skew, and
-the drift and correlation measurements are open too. These items, with their
-figures, are listed in the project's pending list and in the README.
+Run 14's ECO variant, the database of release 1.1, passes every check of
+the sign-off command in both modes and at SS, TT and FF: setup, hold, slew
+and capacitance, clock slew and port skew, the static IR drop, DRC, LVS as a
+connectivity trace, the RTL comparison and equivalence (figures in the
+README). The project's own clock-tree check passes at SS and FF. The drift
+from synthesis stays open, in the project's pending list and in the README.

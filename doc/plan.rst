@@ -918,7 +918,10 @@ for each via layer. The table is fitted to the extraction of a routed
 database of this block by ``make rc-table`` and written to flow/rc_table.tcl,
 which the flow reads through LAYER_PARASITICS_FILE. The median global-route
 delay of the 200 worst setup paths must lie within 5% of their extracted
-delay (``make route-correlation``).
+delay (``make route-correlation``). From run 14 on, the table is fitted only
+on the nets that the 1,000 worst setup paths of the routed database cross,
+because it serves their timing. The fit over every net, which runs 12 and 13
+used, read those paths 4.6% faster than extraction.
 
 Capacitance is fitted by least squares to each net's extracted wire
 capacitance, on the lengths the detailed router laid on each layer.
@@ -944,10 +947,10 @@ gives vias no capacitance. The short nets set the median: 44% of the nets
 are shorter than 1 um and carry 14.6% error, against 6.8% on nets longer
 than 100 um.
 
-The errors below are those of the fit to run 11 (6_final.odb), taken on
-nets with at least nine tenths of 2 um or more of wire on one layer, as the
-median and the range of the middle 80%. The resistance is that of the fit to
-the routed lengths, with every via cut counted.
+The errors below are those of the fit over every net of run 11 (6_final.odb),
+taken on nets with at least nine tenths of 2 um or more of wire on one
+layer, as the median and the range of the middle 80%. The resistance is
+that of the fit to the routed lengths, with every via cut counted.
 
 .. list-table::
    :header-rows: 1
@@ -1008,10 +1011,50 @@ extraction.
      - 5.69%
      - -5.62%
 
-With flow/rc_table.tcl in use from run 12 on, the full runs measured 4.33%
+With the fit over every net of run 11 in use, the full runs measured 4.33%
 (run 12), 4.65% (run 13, the routed database) and 5.16% (run 13's ECO
 variant, whose 22 new or changed cells and 592 rerouted nets the global
 route did not hold).
+
+The table of run 14 was fitted to run 13's routed database on the 2,891
+nets that its 1,000 worst setup paths cross. Timed with it, run 13's global
+route reads 3.65% from that database's extraction (signed median -3.64%),
+and 4.42% from its ECO variant's. The fit over every net of run 13 read
+4.65% and 5.16%, and the fit on the nets of the 200 worst paths alone read
+3.07% against the routed database, a figure taken on the very paths it was
+fitted to. Few of the paths' nets run on one layer alone, so the errors by
+layer of this fit rest on fewer nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Nets
+     - Resistance error
+     - Capacitance error
+   * - M2
+     - 17
+     - +1.3% (+0.5% to +3.8%)
+     - -5.1% (-19.3% to +12.7%)
+   * - M3
+     - 197
+     - +0.2% (-0.2% to +0.7%)
+     - -0.4% (-12.6% to +22.8%)
+   * - M4
+     - 22
+     - +0.4% (+0.1% to +1.0%)
+     - -0.5% (-14.6% to +25.2%)
+   * - M5 to M7
+     - 9
+     - too few nets
+     - too few nets
+
+Over the 2,891 nets the median error is 0.7% for resistance and 10.3% for
+capacitance, against 1.9% and 11.6% with the earlier table.
+
+Run 14, built with this table, measured 1.13% against its ECO variant, the
+signed-off database of release 1.1 (signed median -1.07%, from -3.07% to
++1.28%).
 
 Most of the difference lies in the wires. The 200 extracted paths take
 553 ps on average, 75 ps of it in wires, and with the platform's table the
@@ -1230,10 +1273,18 @@ Placement is not, although its margin rose from 45 to 70 ps, because repair
 and hold buffers after placement lengthen its worst paths further than run
 11's estimate allowed. Synthesis stays open for the reason given above.
 
-Run 13, whose ECO variant is the signed-off database, measured 384 ps at
-synthesis, 119 ps at placement, 57 ps at the clock tree and 36 ps at global
-route against that variant, with the same margins. The clock tree and
-global route stay covered, and placement and synthesis stay open.
+Run 13, whose ECO variant was the signed-off database of release 1.0,
+measured 384 ps at synthesis, 119 ps at placement, 57 ps at the clock tree
+and 36 ps at global route against that variant, with the same margins. The
+clock tree and global route stay covered, and placement and synthesis stay
+open.
+
+Run 14 set the placement margin to run 13's 119 ps (PLACE_SLACK_MARGIN =
+125), timed gated registers 29 ps late before the tree (run 11's routed
+36 ps for an LVT gate, scaled by the SLVT gate's delay against the LVT one
+at global route, 25.8 against 31.7 ps), counted no margin for synthesis and
+used the table fitted on the worst paths' nets. Against its ECO variant it
+measured 395 ps at synthesis, 65 ps at placement, 30 ps at the clock tree and 18 ps at global route. Placement, the clock tree and global route are covered, and synthesis stays open for the reason given above.
 
 Scan and repair
 ---------------

@@ -1,13 +1,15 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of the memory-region translator is the block as routed in run
-13 of the run records: the flow of commit d7172de to GDS (the RTL with the
+Release 1.1 of the memory-region translator is the block as routed in run
+14 of the run records: the flow of commit 91679ac to GDS (the RTL with the
 page-list fetch ports registered at the block boundary, its constraints by
-mode, the flow with its hooks) and the ECO stage of commit 285eabc on that
-routed database, with the sign-off set-up. Every check of the sign-off
-command passes on that database. Four of the project's own measurements stay
-open, each in the pending list with its figure and cause.
+mode, the flow with its hooks, SLVT clock cells and the table fitted on the
+worst paths' nets) and the ECO stage of commit b8bba28 on that routed
+database, with the sign-off set-up. Every check of the sign-off command
+passes on that database. One of the project's own measurements stays open,
+in the pending list with its figure and cause. Release 1.1 replaces release
+1.0, which was run 13.
 
 Contents
 --------
@@ -41,22 +43,23 @@ netlist, SPEF and SDC) are not committed. ``make handoff`` writes them from
 the ECO variant of the routed database into build/handoff, and the Integration notes say how
 they were checked.
 
-Signed off in run 13
+Signed off in run 14
 --------------------
 
 Setup and hold in both modes at SS, TT and FF with extracted parasitics
-(setup +30.2 ps at SS, hold +2.0 ps at FF), slew and capacitance, clock slew
-(53.9 ps at TT) and the port registers' distance from the mean clock arrival
-(37.1 ps at SS, against 45.45), the static IR drop (1.61% on VSS, 1.30% on
-VDD at 76.5 mW), DRC, LVS as a connectivity trace, routing, the power grid,
-placement, macros, clock-domain crossings, constraints and exceptions, the
-RTL comparison, equivalence of the synthesized and final netlists, the bench
-on the RTL and on both netlists, coverage and mutants, all in the sign-off
-command, whose figures ``signoff run --record`` wrote to runs/signoff.csv.
-The own checks pass for scan shift through all 16 chains, the four-state
-run, the SLVT share (2.3%) and utilization (58.5%). The hand-off views agree
-with the flat block in every setup, hold and clock-to-output arc and in every
-pin of the abstract.
+(setup +20.8 ps at SS, hold +3.6 ps at FF), slew and capacitance, clock slew (58.1 ps at TT) and the port
+registers' distance from the mean clock arrival (22.3 ps at SS, against
+45.45 ps), the static IR drop (VSS 1.67%, VDD 1.30% at 78.3 mW), DRC, LVS as a connectivity trace,
+routing, the power grid, placement, macros, clock-domain crossings,
+constraints and exceptions, the RTL comparison, equivalence of the
+synthesized and final netlists, the bench on the RTL and on both netlists,
+coverage and mutants, all in the sign-off command, whose figures
+``signoff run --record`` wrote to runs/signoff.csv. The own checks pass for
+the clock tree (313.2 / 70.8 ps at SS, 209.8 / 58.2 ps at FF), scan shift through all 16 chains, the four-state
+run, the SLVT share (5.0%), utilization (58.4%), the stage margins of
+placement, the clock tree and global route, and the global-route
+correlation (1.13% against the ECO variant). The hand-off views agree with the flat block in every
+setup, hold and clock-to-output arc and in every pin of the abstract.
 
 Open items
 ----------
@@ -65,35 +68,44 @@ Open items
    :header-rows: 1
 
    * - Item
-     - Figure (run 13, ECO variant)
+     - Figure (run 14, ECO variant)
      - Cause
-   * - Insertion delay and skew at SS (own check)
-     - 353.0 ps and 84.9 ps against 350 and 80
-     - The CSR command registers behind one clock gate arrive last, and two
-       descriptor registers behind a lightly loaded gate copy first. Three
-       attempts (run 12's port step, run 13's clock stage, and clock pin
-       moves on the routed database) did not close it.
-   * - Stage margins of synthesis and placement
-     - 384 ps and 119 ps needed against 91 and 70
-     - Synthesis sees no distance between units. Repair and hold buffers
-       lengthen paths after placement.
-   * - Global-route to extracted correlation
-     - 5.16% against 5%
-     - Measured against the ECO variant, whose new cells and rerouted nets
-       global route never saw. Against the routed database before the ECO it
-       is 4.65%.
+   * - Stage margin of synthesis
+     - 395 ps of drift, no margin in use
+     - Synthesis sees neither the distances between units nor the repair
+       buffers of the long paths. ABC's area script maps every path for its
+       least delay and takes no period (run 14b), and the tool's default
+       script at 525 ps left the 64-bit bounds arithmetic 663.8 ps short
+       after placement (run 14c). Placement's margin covers the drift.
+
+The engines that balance to the block's insertion delay must meet it at SS
+and at FF separately, since the SLVT tree changes it by a different amount
+at each corner (Integration notes, Clocks).
 
 Runs of the release
 -------------------
 
-Two runs were made on commit ed770b0, the commit that first carried these
-figures, with the build folder linked to the cache of run 13. In a clean
-checkout, whose files were dated before the cache so that the flow's date
-rules left the stages whose inputs' content was unchanged, ``make signoff``
-rebuilt only the base run's GDS merge and ended its sign-off run in SIGNOFF
-PASS with 29 checks passed, the record of runs/signoff.csv among them. Its
-own checks passed for scan shift, the four-state run, the SLVT share,
-utilization and the hand-off views, and left open the clock-tree budget,
-the drift of synthesis and placement and the global-route correlation, each
-on the pending list. ``signoff run signoff/mrt.toml --release`` on the same
-database also ended in SIGNOFF PASS.
+``signoff run signoff/mrt.toml --record`` ran on the ECO variant of commit
+b8bba28 in a clean clone, with the build folder linked to the cache of
+run 14, and ended in SIGNOFF PASS with 27 checks passed. Its figures were
+committed as runs/signoff.csv in commit d9bf293. ``make signoff`` then ran
+in a clean checkout of d9bf293, whose files were dated before the cache so
+that the flow's date rules left the stages whose inputs' content was
+unchanged. It rebuilt only the base run's GDS merge, its sign-off run ended in SIGNOFF PASS with
+28 checks passed, the record among them, and it exited 0. Its own checks
+passed for the clock tree, scan shift, the four-state run, the SLVT share,
+utilization, the stage margins of placement, the clock tree and global
+route, the global-route correlation and the hand-off views with both
+planted faults caught, and left the drift of synthesis open on the pending
+list. @RELEASEFLAG@
+
+Release 1.0
+-----------
+
+Release 1.0 was run 13 (flow of commit d7172de, ECO stage of commit 285eabc),
+signed off by ``make signoff`` from a clean checkout of commit ed770b0 and by
+``signoff run --release``. It left four own checks open: the clock tree at
+353.0 ps of insertion delay and 84.9 ps of skew at SS, the drift of
+synthesis (384 ps) and placement (119 ps against 70 ps), and the global-route
+correlation (5.16% against its ECO variant). Run 14 closes all but the drift
+of synthesis.

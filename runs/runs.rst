@@ -203,6 +203,80 @@ the measurement.
      - 0 router violations, DRC pass
      - 7,848 final
      - :doc:`closure_run13`
+   * - 14a
+     - 333faa8 with run 11's table and 36 ps of gate latency
+     - global route (SLVT clock cells, 60 ps balance window, placement margin
+       125 ps)
+     - +43.5 (global route)
+     - 0
+     - +9.5 (global route)
+     - 0 (global route)
+     - \-
+     - \-
+     - :doc:`closure_run14`
+   * - 14b
+     - as 14a, four threads
+     - synthesis at a mapping period of 519 ps, then stopped: the netlist
+       equals run 14a's byte for byte
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 50,492 cells synthesized
+     - :doc:`closure_run14`
+   * - 14c
+     - 333faa8, four threads
+     - placement, with the tool's default ABC script at 525 ps
+     - -663.8 (placement)
+     - -13,756 (placement)
+     - -13.6 (placement)
+     - \-
+     - \-
+     - 41,040 cells synthesized
+     - :doc:`closure_run14`
+   * - 14
+     - 91679ac
+     - GDS; clock tree 313.1 ps and 70.8 ps of skew at SS on the routed
+       database (first global route of 333faa8 left 29 overflows on M6)
+     - +39.1 (global route)
+     - 0 (global route)
+     - +6.8 (global route)
+     - 0 (global route)
+     - 0 router violations
+     - 50,492 cells synthesized, 3,591 hold buffers
+     - :doc:`closure_run14`
+   * - 14, ECO 1
+     - 91679ac (ECO script)
+     - ECO variant, full sign-off run: equiv and the workload on the final
+       netlist failed (a gated register moved to an ungated net)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`closure_run14`
+   * - 14, ECO 2
+     - 35e4dce (ECO script)
+     - ECO variant, full sign-off run: 4 register clock pins over 60 ps at TT
+     - +20.8 (extracted)
+     - 0 (extracted)
+     - +3.5 (extracted)
+     - \-
+     - 0 router violations, DRC pass
+     - 7,803 final
+     - :doc:`closure_run14`
+   * - 14, ECO 3
+     - b8bba28 (ECO script)
+     - ECO variant, full sign-off run with every check passed; recorded
+     - +20.8 (extracted)
+     - 0 (extracted)
+     - +3.6 (extracted)
+     - \-
+     - 0 router violations, DRC pass
+     - 7,803 final
+     - :doc:`closure_run14`
 
 Changes tried on a few stages without a full run are recorded apart:
 :doc:`register_names`.
