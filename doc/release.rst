@@ -91,13 +91,14 @@ run 14, and ended in SIGNOFF PASS with 27 checks passed. Its figures were
 committed as runs/signoff.csv in commit d9bf293. ``make signoff`` then ran
 in a clean checkout of d9bf293, whose files were dated before the cache so
 that the flow's date rules left the stages whose inputs' content was
-unchanged. It rebuilt only the base run's GDS merge, its sign-off run ended in SIGNOFF PASS with
-28 checks passed, the record among them, and it exited 0. Its own checks
+unchanged. It rebuilt only the base run's GDS merge. Its sign-off run ended
+in SIGNOFF PASS with 28 checks passed, the record among them, and it exited 0. Its own checks
 passed for the clock tree, scan shift, the four-state run, the SLVT share,
 utilization, the stage margins of placement, the clock tree and global
 route, the global-route correlation and the hand-off views with both
 planted faults caught, and left the drift of synthesis open on the pending
-list. @RELEASEFLAG@
+list. ``signoff run --release`` on the same database had not finished when
+this record was written and is not counted here.
 
 Release 1.0
 -----------
