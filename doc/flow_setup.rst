@@ -179,7 +179,10 @@ Every stage repairs setup to a margin equal to the drift measured from that
 stage to the extracted, routed result. Synthesis has none of its own: the
 ABC area script (``ABC_AREA``) maps every path for its least delay and sets
 no required time, so a shorter mapping period (``ABC_CLOCK_PERIOD_IN_PS``)
-gives the same netlist. Placement, the clock
+gives the same netlist. A required time written into that script only
+stops its sizing earlier. The floorplan stage repairs the synthesized
+netlist with no wires to ``SETUP_SLACK_MARGIN``, and on this block that
+repair held at most 260 ps of margin (Plan, Stage margins). Placement, the clock
 tree and global routing take ``PLACE_SLACK_MARGIN``, ``CTS_SLACK_MARGIN`` and
 ``GRT_SLACK_MARGIN``, which their hooks copy into ``SETUP_SLACK_MARGIN`` for
 the flow's repair. Before the tree, registers behind a clock gate are timed

@@ -417,6 +417,11 @@ which the level above must keep in mind.
   above must allow for the earliest path, which is 8.4 ps earlier at FF for
   the median output of run 11, up to 14.4 ps (fetch_req_id[2]), and 93.5 ps
   on req_ready.
+* The models carry no internal paths. Hold inside the block is 3.6 ps at FF
+  (run 14, ECO variant), and flat timing of a block inside a top has read
+  internal hold 4 to 6 ps worse on this platform than the block alone
+  (sign-off manual, closing). The top should therefore time the block flat
+  at FF, with its parasitics, at least once before sign-off.
 * The reset inputs get a setup arc to their clock, which is the recovery
   check of the reset synchronizer counted from the clock port (-245 ps for
   core_rst_n at SS). Inside the block they are bounded by a maximum delay
@@ -538,4 +543,5 @@ the sign-off command in both modes and at SS, TT and FF: setup, hold, slew
 and capacitance, clock slew and port skew, the static IR drop, DRC, LVS as a
 connectivity trace, the RTL comparison and equivalence (figures in the
 README). The project's own clock-tree check passes at SS and FF. The drift
-from synthesis stays open, in the project's pending list and in the README.
+from synthesis stays open, in the project's pending list and in the README,
+so the block is not signed off.

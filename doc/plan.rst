@@ -1219,9 +1219,18 @@ counted as the synthesis margin up to run 13 was never applied. Run 14c
 mapped with the tool's default ABC script, which does take the period, at
 525 ps. It gave 41,040 cells and 11% less cell area, but its 64-bit bounds
 arithmetic missed by 663.8 ps after placement and repair, against +47.0 ps
-for the area script's netlist in run 14. Synthesis therefore has no margin
-of its own, and the drift of its paths is covered at placement, where their
-wires exist.
+for the area script's netlist in run 14. Run 15a gave the area script the
+required time of 509 ps on mapping and sizing. Its sizing then stops at the
+target, so the netlist came out smaller and slower (3,513 endpoints within
+400 ps of the period at synthesis, against 3,165). Run 15b repaired run 14's
+synthesized netlist with no wires, as the floorplan stage does, to a margin
+of 400 ps. It stopped at +260.2 ps with every move of the repair, and 2,333
+endpoints stayed short, the deepest in the miss entries' state. The logic
+alone needs more than 509 ps on those paths, so no synthesis in this flow can
+carry a margin of the drift's size. Synthesis therefore has no margin of its
+own, and the drift of its paths is covered at placement, where their wires
+exist. In run 14 all of the worst tenth are L1 fill data pins, selected by
+one register in the miss tracking and carried across the die.
 
 The clock tree and global route have no class split here. The clock tree
 takes its measured 74 ps, and global route keeps 45 ps against its 40 ps.

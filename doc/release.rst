@@ -7,9 +7,10 @@ page-list fetch ports registered at the block boundary, its constraints by
 mode, the flow with its hooks, SLVT clock cells and the table fitted on the
 worst paths' nets) and the ECO stage of commit b8bba28 on that routed
 database, with the sign-off set-up. Every check of the sign-off command
-passes on that database. One of the project's own measurements stays open,
-in the pending list with its figure and cause. Release 1.1 replaces release
-1.0, which was run 13.
+passes on that database. The block is not signed off, because one of the
+project's own measurements, the stage margin of synthesis, stays open in
+the pending list with its figure and cause after three attempts. Release
+1.1 replaces release 1.0, which was run 13.
 
 Contents
 --------
@@ -43,8 +44,8 @@ netlist, SPEF and SDC) are not committed. ``make handoff`` writes them from
 the ECO variant of the routed database into build/handoff, and the Integration notes say how
 they were checked.
 
-Signed off in run 14
---------------------
+Passed in run 14
+----------------
 
 Setup and hold in both modes at SS, TT and FF with extracted parasitics
 (setup +20.8 ps at SS, hold +3.6 ps at FF), slew and capacitance, clock slew (58.1 ps at TT) and the port
@@ -73,10 +74,14 @@ Open items
    * - Stage margin of synthesis
      - 395 ps of drift, no margin in use
      - Synthesis sees neither the distances between units nor the repair
-       buffers of the long paths. ABC's area script maps every path for its
-       least delay and takes no period (run 14b), and the tool's default
-       script at 525 ps left the 64-bit bounds arithmetic 663.8 ps short
-       after placement (run 14c). Placement's margin covers the drift.
+       buffers of the long paths, and the worst tenth of the drift is the
+       L1 fill data, carried across the die. ABC's area script maps every
+       path for its least delay and takes no period (run 14b), the tool's
+       default script at 525 ps left the 64-bit bounds arithmetic 663.8 ps
+       short after placement (run 14c), and a required time in the area
+       script or a repair of the synthesized netlist with no wires held at
+       most 260.2 ps of a 400 ps margin (runs 15a and 15b). From placement
+       on, these paths are timed with their wires.
 
 The engines that balance to the block's insertion delay must meet it at SS
 and at FF separately, since the SLVT tree changes it by a different amount
@@ -97,8 +102,10 @@ passed for the clock tree, scan shift, the four-state run, the SLVT share,
 utilization, the stage margins of placement, the clock tree and global
 route, the global-route correlation and the hand-off views with both
 planted faults caught, and left the drift of synthesis open on the pending
-list. ``signoff run --release`` on the same database had not finished when
-this record was written and is not counted here.
+list. ``signoff run signoff/mrt.toml --release`` ran afterwards on the same
+database from the checkout of commit 9c59bac, whose flow, constraints and
+RTL are those of d9bf293, on eight threads. It ended in SIGNOFF PASS with 29
+checks passed, the record and the goals among them, in 19 minutes.
 
 Release 1.0
 -----------

@@ -277,6 +277,28 @@ the measurement.
      - 0 router violations, DRC pass
      - 7,803 final
      - :doc:`closure_run14`
+   * - 15a
+     - 9c59bac with the area script given a required time of 509 ps (not
+       taken into the flow), two threads
+     - synthesis
+     - -1,239.7 (synthesis, no wires)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 49,807 cells synthesized
+     - :doc:`synthesis_margin_run15`
+   * - 15b
+     - run 14's synthesized netlist, repaired with no wires to a 400 ps
+       margin (not taken into the flow), two threads
+     - repair of the synthesized netlist, floorplan's moves and every move
+     - +117.2 and +260.2 (no wires)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,090 SLVT cells after every move
+     - :doc:`synthesis_margin_run15`
 
 Changes tried on a few stages without a full run are recorded apart:
 :doc:`register_names`.

@@ -16,11 +16,11 @@ the Flow set-up manual, the Design review table and the Protocol models. Runs ar
 
 Release 1.1 is the commit that carries this README. Its figures come from run 14: the flow of commit 91679ac
 (RTL, constraints and flow to GDS) and the ECO stage of commit b8bba28 on that routed database, which is the
-database that `make signoff` ends with. The block is signed off: `signoff run --record` on commit b8bba28 ended in SIGNOFF PASS and wrote its figures to
-runs/signoff.csv, and `make signoff` from a clean checkout of commit d9bf293 ended in SIGNOFF PASS (28 checks, the
-record among them) and exit 0, with every own check passing or on the pending list. One of the project's own
-checks stays open, in `signoff/pending` with its figure and cause: the stage margin of synthesis, which maps
-every path for its least delay and cannot carry one. The release record (Release 1.1, under doc/) says which
+database that `make signoff` ends with. The block is not signed off, because one of the project's own checks
+stays open: the stage margin of synthesis, in `signoff/pending` with its figure and cause after three attempts.
+Every check of the sign-off command passes. `signoff run --record` on commit b8bba28 ended in SIGNOFF PASS and
+wrote its figures to runs/signoff.csv, and `make signoff` from a clean checkout of commit d9bf293 ended in SIGNOFF
+PASS (28 checks, the record among them) and exit 0, with every other own check passing. The release record (Release 1.1, under doc/) says which
 runs were made. Release 1.0 (run 13) is superseded.
 
 | Target | Specification | Measured (run 14, ECO variant) | Status |
@@ -50,10 +50,13 @@ that run 13 measured; and the global-route correlation, with the table fitted on
 paths. The ECO stage now moves the clock gate of a late gated port register rather than the register, and makes
 a clock gate larger where its registers read a slow edge.
 
-Open, in `signoff/pending`: synthesis drifts 395 ps from its paths to the extracted result. ABC's area
-script sets no required time, so a mapping period changes nothing (run 14b), and the tool's default script at a
-525 ps period left the 64-bit bounds arithmetic 663.8 ps short after placement (run 14c). The drift is covered
-at placement, whose margin holds it.
+Open, in `signoff/pending`: synthesis drifts 395 ps from its paths to the extracted result, with no margin in
+use. Three attempts missed: ABC's area script sets no required time, so a mapping period changes nothing (run
+14b); the tool's default script at a 525 ps period left the 64-bit bounds arithmetic 663.8 ps short after
+placement (run 14c); and a required time in the area script only stopped its sizing earlier, while a repair of
+the synthesized netlist with no wires to a 400 ps margin stopped at +260.2 ps (runs 15a and 15b). The worst tenth
+of the drift is the L1 fill data, carried across the die by wires and buffers that synthesis does not see. From
+placement on, these paths are timed with their wires, and placement's margin covers the drift from there.
 
 Known weaknesses: the scan shift simulation does not see a clock gate whose test enable is cut while its
 functional enable stays high; the bench's fetch progress bounds (100 and 200 cycles) and its L1 hit and miss
