@@ -173,7 +173,7 @@ route-picture: final
 signoff: final
 	status=0; \
 	taskset -c $(FLOW_CPUS) signoff run $(FLOW_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k clock-check cell-check scan-shift xcheck measure route-picture || status=1; \
+	$(MAKE) --no-print-directory -k clock-check cell-check scan-shift scan-shift-faults xcheck measure route-picture || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
@@ -184,8 +184,10 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/mrt/eco
 FINAL_RESULTS = $(ECO_RESULTS)
 ECO_STAMP = $(FLOW_WORK)/eco.stamp
 # The ECO reads clock slew at SS, where run 14's worst register clock pin read 77.0 ps for 61.8 ps at TT, the
-# corner of sign-off's 60 ps limit.
-ECO_SETTINGS = ECO_PORT_CLOCK_PS=20 ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=2 ECO_SLEW_PS=300 \
+# corner of sign-off's 60 ps limit. Hold is repaired to 11 ps, because a top that times this block flat reads
+# its internal hold 4 to 6 ps worse than the block alone. On run 14 that left 8 ps or more at FF at sign-off
+# on every endpoint but two pins of one merge macro.
+ECO_SETTINGS = ECO_PORT_CLOCK_PS=20 ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=11 ECO_SLEW_PS=300 \
   ECO_SLEW_CELL=BUFx4_ASAP7_75t_L ECO_SLEW_REACH_UM=40 ECO_CLOCK_SLEW_PS=70
 
 $(FLOW_WORK)/eco.hash: FORCE

@@ -6,6 +6,7 @@ MEASURE_FINAL ?= $(FINAL_RESULTS)
 MEASURE_SDC = flow/sdc/func.sdc
 MEASURE_ORFS = $(ORFS) CORNERS=slow
 CORRELATION_COUNT = 200
+CORRELATION_POOL = 1000
 ROUTE_CORRELATION_PCT = 5
 DRIFT_ENDPOINTS = 1000
 UTILIZATION_MIN_PCT = 54
@@ -32,7 +33,7 @@ rc-table:
 	test -f $(MEASURE_RESULTS)/5_1_grt.odb
 	mkdir -p $(OWN_LOGS)
 	MEASURE_STAGE=final MEASURE_DB=$(MEASURE_RESULTS)/6_final.odb MEASURE_SDC=$(MEASURE_SDC) \
-	  CORRELATION_PATHS=$(OWN_LOGS)/rc_paths.txt CORRELATION_COUNT=$(RC_PATH_COUNT) \
+	  CORRELATION_PATHS=$(OWN_LOGS)/rc_paths.txt CORRELATION_POOL=$(RC_PATH_COUNT) \
 	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/route_correlation.tcl RUN_LOG_NAME_STEM=rc_paths
 	RC_DB=$(MEASURE_RESULTS)/5_1_grt.odb RC_GRT_VIEW_OUT=$(OWN_LOGS)/rc_grt_view.txt \
 	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/rc_table.tcl RUN_LOG_NAME_STEM=rc_table_grt
@@ -89,18 +90,20 @@ route-correlation:
 	test -f $(MEASURE_RESULTS)/5_1_grt.odb
 	mkdir -p $(OWN_LOGS)
 	MEASURE_STAGE=final MEASURE_DB=$(MEASURE_FINAL)/6_final.odb MEASURE_SDC=$(MEASURE_SDC) \
-	  CORRELATION_PATHS=$(OWN_LOGS)/correlation_paths.txt CORRELATION_COUNT=$(CORRELATION_COUNT) \
+	  CORRELATION_PATHS=$(OWN_LOGS)/correlation_paths.txt CORRELATION_POOL=$(CORRELATION_POOL) \
 	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/route_correlation.tcl RUN_LOG_NAME_STEM=correlation_final \
 	  > $(OWN_LOGS)/correlation_final.log 2>&1 || { tail -20 $(OWN_LOGS)/correlation_final.log; exit 1; }
 	grep "^extracted:" $(OWN_LOGS)/correlation_final.log
 	MEASURE_STAGE=grt MEASURE_DB=$(MEASURE_RESULTS)/5_1_grt.odb MEASURE_SDC=$(MEASURE_SDC) \
-	  CORRELATION_PATHS=$(OWN_LOGS)/correlation_paths.txt CORRELATION_LIMIT_PCT=$(ROUTE_CORRELATION_PCT) \
+	  CORRELATION_PATHS=$(OWN_LOGS)/correlation_paths.txt CORRELATION_COUNT=$(CORRELATION_COUNT) \
+	  CORRELATION_LIMIT_PCT=$(ROUTE_CORRELATION_PCT) \
 	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/route_correlation.tcl RUN_LOG_NAME_STEM=route_correlation \
 	  > $(OWN_LOGS)/route_correlation.log 2>&1 || true
 	grep "^global route " $(OWN_LOGS)/route_correlation.log || true
 	scripts/judge.sh $(OWN_LOGS)/route_correlation.log signoff/pending
 	if MEASURE_STAGE=grt MEASURE_DB=$(MEASURE_RESULTS)/5_1_grt.odb MEASURE_SDC=$(MEASURE_SDC) \
-	  CORRELATION_PATHS=$(OWN_LOGS)/correlation_paths.txt CORRELATION_LIMIT_PCT=0.01 \
+	  CORRELATION_PATHS=$(OWN_LOGS)/correlation_paths.txt CORRELATION_COUNT=$(CORRELATION_COUNT) \
+	  CORRELATION_LIMIT_PCT=0.01 \
 	  $(MEASURE_ORFS) run RUN_SCRIPT=scripts/route_correlation.tcl RUN_LOG_NAME_STEM=route_correlation_fault \
 	  > $(OWN_LOGS)/route_correlation_fault.log 2>&1; then \
 	  echo "route correlation check passed a limit of 0.01%"; exit 1; \

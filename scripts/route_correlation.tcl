@@ -6,15 +6,17 @@ proc path_delay {path_end} {
   return [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
 }
 
-# The extracted result writes its worst setup paths, pin by pin with their edges, one endpoint each.
+# The extracted result writes its worst setup paths, pin by pin with their edges, one endpoint each. It
+# writes more than are compared, because paths through cells that the ECO stage added after global route
+# are passed over there.
 set paths $::env(CORRELATION_PATHS)
 if {$stage eq "final"} {
   set ranked {}
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $::env(CORRELATION_COUNT) \
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $::env(CORRELATION_POOL) \
     -endpoint_path_count 1] {
     lappend ranked [list [get_property $path_end slack] $path_end]
   }
-  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(CORRELATION_COUNT) - 1}]]
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$::env(CORRELATION_POOL) - 1}]]
   set stream [open $paths w]
   foreach row $ranked {
     lassign $row slack path_end
@@ -28,20 +30,30 @@ if {$stage eq "final"} {
   exit
 }
 
-# the same paths at global route, held to each pin and edge
+# the worst paths at global route, held to each pin and edge
 suppress_message STA 1010
 set differences {}
 set missing 0
+set added 0
 set stream [open $paths]
-while {[gets $stream row] >= 0} {
+while {[llength $differences] < $::env(CORRELATION_COUNT) && [gets $stream row] >= 0} {
   lassign $row slack extracted pins
   set options {}
+  set absent 0
   foreach pin $pins kind [concat from [lrepeat [expr {[llength $pins] - 2}] through] to] {
     lassign $pin name edge
     lappend options [format "-%s_%s" [expr {$edge eq "^" ? "rise" : "fall"}] $kind] [get_pins -quiet $name]
     if {![llength [lindex $options end]]} {
       lset options end [get_ports -quiet $name]
     }
+    if {![llength [lindex $options end]] && ![llength [get_cells -quiet [file dirname $name]]]} {
+      set absent 1
+      break
+    }
+  }
+  if {$absent} {
+    incr added
+    continue
   }
   set path_end [lindex [find_timing_paths -path_delay max -corner slow {*}$options] 0]
   if {$path_end eq "" || [llength [get_property $path_end points]] != [llength $pins]} {
@@ -54,8 +66,8 @@ while {[gets $stream row] >= 0} {
 close $stream
 
 set count [llength $differences]
-if {!$count} {
-  puts "FAIL route_correlation no path of the extracted result found at global route"
+if {$count < $::env(CORRELATION_COUNT)} {
+  puts "FAIL route_correlation $count paths of the extracted result found at global route, $::env(CORRELATION_COUNT) wanted"
   puts "checked route correlation: 1 failed"
   exit 1
 }
@@ -67,8 +79,8 @@ puts [format "global route against extraction over %d paths: median %+.2f%%, fro
 
 set limit $::env(CORRELATION_LIMIT_PCT)
 set ok [expr {$median <= $limit && !$missing}]
-puts [format "%s route_correlation median difference %.2f%% over %d paths (%d not found), limit %s%%" \
-  [expr {$ok ? "PASS" : "FAIL"}] $median $count $missing $limit]
+puts [format "%s route_correlation median difference %.2f%% over %d paths (%d not found, %d passed over for a cell added after global route), limit %s%%" \
+  [expr {$ok ? "PASS" : "FAIL"}] $median $count $missing $added $limit]
 puts "checked route correlation: [expr {!$ok}] failed"
 if {!$ok} {
   exit 1

@@ -51,6 +51,8 @@ if ! taskset -c "$cpus" yosys -q -p "read_liberty -ignore_miss_func $libraries; 
 fi
 
 # a latch-based model for each clock gate in the netlist
+# The functional enable is taken as low, the worst case in shift, so that a gate clocks its registers through
+# its test enable alone and a gate whose test enable is lost stops its chain.
 : > "$work/gates.v"
 for gate in $(grep -o '^ *ICG[A-Za-z0-9_]*' "$netlist" | sort -u); do
   cat >> "$work/gates.v" <<EOF
@@ -58,7 +60,7 @@ module $gate (input CLK, input ENA, input SE, output GCLK);
   reg enable;
   always_latch
     if (!CLK)
-      enable = ENA | SE;
+      enable = SE;
   assign GCLK = CLK & enable;
 endmodule
 
