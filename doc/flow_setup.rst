@@ -165,7 +165,9 @@ extraction, and why a per-layer capacitance cannot follow the coupling to
 each net's neighbours, are given in the Plan (section Parasitics before
 extraction). The requirement on the table is that the median global-route
 path delay of the 200 worst setup paths lies within 5% of the extracted
-delay, which ``make route-correlation`` measures on every full run. Note that
+delay, which ``make route-correlation`` measures on every full run. Paths
+through cells that the ECO stage added after global route are passed over,
+and the next worst paths taken in their place. Note that
 ORFS's detailed placement step always loads the platform's table.
 
 M8 and M9 carry no signal, and the platform gives them no resistance. The
@@ -368,8 +370,11 @@ ECO stage
 variant ``eco`` (``eco.tcl``), timed on the final extraction. New and split
 nets are estimated from the placement. It holds late and early port
 registers to the mean by moving their clock pins between ungated clock
-nets, buffers data pins over 300 ps of extracted slew, and repairs setup
-and hold to margins of its own (10 ps and 2 ps). Cells of the start stay
+nets, or moves the clock gate of a gated one, makes a clock gate larger
+where its registers read a slow edge, buffers data pins over 300 ps of
+extracted slew, and repairs setup and hold to margins of its own (10 ps
+and 11 ps). The hold margin leaves room for a top that times the block
+flat, which reads internal hold 4 to 6 ps worse than the block alone. Cells of the start stay
 locked while the new ones are legalized, and the nets of every new, resized
 or moved cell and of their neighbours are routed again incrementally.
 

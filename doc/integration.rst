@@ -9,9 +9,9 @@ copy has its own neighbours, clocks and resets. The ports and registers are
 specified in the Interface document, and the budgets and the floorplan in
 the Plan.
 
-The clock, scan and view figures below are those of run 14's ECO variant in
-the run records, the database of release 1.1, and the other figures are run
-11's where a section says so. The sign-off command and the project's own
+The clock, scan and view figures below are those of run 14's fifth ECO
+variant in the run records, the database of release 1.2, and the other
+figures are run 11's where a section says so. The sign-off command and the project's own
 clock-tree check pass on that database (see Sign-off status).
 
 Clocks
@@ -24,7 +24,7 @@ host interface's registers on the fetch channel are clocked at that delay
 too, or the difference is taken from the channel's budget. The earliest and
 latest register give the range of the block's own tree around that mean.
 
-.. list-table:: core_clk insertion delay at the registers, run 14 (ECO variant)
+.. list-table:: core_clk insertion delay at the registers, run 14 (ECO 5)
    :header-rows: 1
 
    * - Corner
@@ -34,23 +34,23 @@ latest register give the range of the block's own tree around that mean.
      - Skew (ps)
      - Macro clock pins (ps)
    * - SS
-     - 264.7
+     - 264.9
      - 242.4
      - 313.2
      - 70.8
-     - 274.6 to 289.5
+     - 274.7 to 289.3
    * - TT
-     - 201.0
+     - 201.2
      - not measured
      - not measured
      - not measured
      - not measured
    * - FF
-     - 166.6
-     - 151.6
-     - 209.8
-     - 58.2
-     - 175.6 to 187.5
+     - 166.8
+     - 151.9
+     - 209.7
+     - 57.8
+     - 175.6 to 187.3
 
 Each register's arrival is taken midway between its early and late latency,
 with the functional constraints (5% derates, BUFx2 driving the clock port)
@@ -58,7 +58,7 @@ on the extracted database, as the clock-tree check measures it. The limits
 are 350 ps of insertion delay and 80 ps of skew (Plan, section Clock tree),
 and run 14 meets both at every corner. The means are the sign-off command's
 clock arrival figures, and the rest is the clock-tree check's report. The
-port registers lie within 22.3 ps of the mean at SS, against sign-off's bar of
+port registers lie within 22.2 ps of the mean at SS, against sign-off's bar of
 45.45 ps.
 
 The tree is built of BUFx12 in SLVT, with ICGx4 and ICGx5 clock gates in
@@ -66,12 +66,15 @@ SLVT, so its delay changes from FF to SS by a ratio of its own (1.59 on
 the means above). An engine must therefore meet the block's mean at SS and
 at FF separately, not one figure scaled across corners. An engine whose
 clock comes early at FF takes that time from the block's input hold:
-at FF the worst input hold slack is 3.7 ps (fetch_rsp_data[53] into u_miss.l2_fill_data[53]), and 40 input hold endpoints have less than 12 ps, so an engine clock may come at most 3.7 ps before the block's mean there. Engines built with the same clock cells follow the block across
+at FF the worst input hold slack is 11.5 ps (fetch_rsp_data[153] into
+u_miss.l2_fill_data[153]), and 3 input hold endpoints have less than 12 ps,
+so an engine clock may come at most 11.5 ps before the block's mean there. Engines built with the same clock cells follow the block across
 corners. Release 1.0 gave 304.8 ps at SS and 180.8 ps at FF, and engines
-balanced to those figures would now be late.
+balanced to those figures would now be late. Release 1.1 gave the same
+means as release 1.2 within 0.3 ps.
 
 reg_clk is 200 MHz and asynchronous to core_clk. Its 87 registers arrive at
-94.2 ps on average at SS, 69.9 ps at TT and 56.6 ps at FF (run 14). In the shift mode both clocks run at 100 MHz.
+94.1 ps on average at SS, 69.8 ps at TT and 56.6 ps at FF (run 14, ECO 5). In the shift mode both clocks run at 100 MHz.
 
 Port budgets
 ------------
@@ -240,7 +243,7 @@ placement, so their lengths are fixed when the layout is. The kit's scan flop
 has only an inverted output, so a chain inverts when it holds an odd number
 of flops.
 
-.. list-table:: chains of run 14 (ECO variant)
+.. list-table:: chains of run 14 (ECO 5)
    :header-rows: 1
 
    * - Chain
@@ -315,7 +318,10 @@ of flops.
 The chains hold 8,963 flops. The reset synchronizers are the only registers
 outside them. The lengths are from the scan shift simulation of run 14's
 final database (``make scan-shift``), in which all 16 chains passed in
-1,803 cycles.
+1,803 cycles. The simulation takes every clock gate's functional enable as
+low, so each register shifts only through its gate's test enable, and two
+planted faults (a gate's test enable and one scan input tied low) each fail
+it (``make scan-shift-faults``).
 
 .. list-table::
    :header-rows: 1
@@ -417,11 +423,14 @@ which the level above must keep in mind.
   above must allow for the earliest path, which is 8.4 ps earlier at FF for
   the median output of run 11, up to 14.4 ps (fetch_req_id[2]), and 93.5 ps
   on req_ready.
-* The models carry no internal paths. Hold inside the block is 3.6 ps at FF
-  (run 14, ECO variant), and flat timing of a block inside a top has read
-  internal hold 4 to 6 ps worse on this platform than the block alone
-  (sign-off manual, closing). The top should therefore time the block flat
-  at FF, with its parasitics, at least once before sign-off.
+* The models carry no internal paths. Flat timing of a block inside a top
+  has read internal hold 4 to 6 ps worse on this platform than the block
+  alone (sign-off manual, closing), so the ECO stage repairs hold to 11 ps.
+  At FF every endpoint of run 14's fifth ECO has 8 ps or more but two data
+  pins of the merge macro u_merge.u_issued, wdata_in[22] at 4.55 ps and
+  wdata_in[54] at 5.68 ps, which the ECO's own view read above 11 ps. The
+  top should therefore time the block flat at FF, with its parasitics, at
+  least once before sign-off.
 * The reset inputs get a setup arc to their clock, which is the recovery
   check of the reset synchronizer counted from the clock port (-245 ps for
   core_rst_n at SS). Inside the block they are bounded by a maximum delay
@@ -461,7 +470,7 @@ The tolerance of setup and hold covers the rounding of the written model.
 That of the outputs allows for the model's simplification of the driver's
 load where the wire from the output buffer to the pin is short.
 
-.. list-table:: check of the views of run 14 (ECO variant)
+.. list-table:: check of the views of run 14 (ECO 5)
    :header-rows: 1
 
    * - Model
@@ -487,7 +496,7 @@ load where the wire from the output buffer to the pin is short.
      - 938
      - 398
      - none
-     - -1.01 ps, req_ready
+     - -1.00 ps, req_ready
    * - shift, SS
      - 944
      - 942
@@ -499,7 +508,7 @@ load where the wire from the output buffer to the pin is short.
      - 942
      - 398
      - none
-     - -1.01 ps, req_ready
+     - -1.00 ps, req_ready
 
 Every setup and hold arc agrees with the flat block within 0.01 ps in both
 modes, and the abstract matches the routed design in all 682 signal pins and
@@ -538,7 +547,7 @@ Estimated and unchecked
 Sign-off status
 ---------------
 
-Run 14's ECO variant, the database of release 1.1, passes every check of
+Run 14's fifth ECO variant, the database of release 1.2, passes every check of
 the sign-off command in both modes and at SS, TT and FF: setup, hold, slew
 and capacitance, clock slew and port skew, the static IR drop, DRC, LVS as a
 connectivity trace, the RTL comparison and equivalence (figures in the

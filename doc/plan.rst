@@ -918,7 +918,9 @@ for each via layer. The table is fitted to the extraction of a routed
 database of this block by ``make rc-table`` and written to flow/rc_table.tcl,
 which the flow reads through LAYER_PARASITICS_FILE. The median global-route
 delay of the 200 worst setup paths must lie within 5% of their extracted
-delay (``make route-correlation``). From run 14 on, the table is fitted only
+delay (``make route-correlation``). A path through a cell that the ECO
+stage added after global route has no counterpart there, so it is passed
+over and the next worst path is taken, until 200 are compared. From run 14 on, the table is fitted only
 on the nets that the 1,000 worst setup paths of the routed database cross,
 because it serves their timing. The fit over every net, which runs 12 and 13
 used, read those paths 4.6% faster than extraction.
@@ -1052,9 +1054,11 @@ layer of this fit rest on fewer nets.
 Over the 2,891 nets the median error is 0.7% for resistance and 10.3% for
 capacitance, against 1.9% and 11.6% with the earlier table.
 
-Run 14, built with this table, measured 1.13% against its ECO variant, the
-signed-off database of release 1.1 (signed median -1.07%, from -3.07% to
-+1.28%).
+Run 14, built with this table, measured 1.13% against its third ECO
+variant, the database of release 1.1 (signed median -1.07%, from -3.07% to
++1.28%), and 1.08% against its fifth, the database of release 1.2 (signed
+median -1.01%, from -2.99% to +1.41%), with 11 paths through the fifth
+ECO's hold buffers passed over.
 
 Most of the difference lies in the wires. The 200 extracted paths take
 553 ps on average, 75 ps of it in wires, and with the platform's table the
@@ -1282,7 +1286,7 @@ Placement is not, although its margin rose from 45 to 70 ps, because repair
 and hold buffers after placement lengthen its worst paths further than run
 11's estimate allowed. Synthesis stays open for the reason given above.
 
-Run 13, whose ECO variant was the signed-off database of release 1.0,
+Run 13, whose ECO variant was the database of release 1.0,
 measured 384 ps at synthesis, 119 ps at placement, 57 ps at the clock tree
 and 36 ps at global route against that variant, with the same margins. The
 clock tree and global route stay covered, and placement and synthesis stay
@@ -1292,8 +1296,12 @@ Run 14 set the placement margin to run 13's 119 ps (PLACE_SLACK_MARGIN =
 125), timed gated registers 29 ps late before the tree (run 11's routed
 36 ps for an LVT gate, scaled by the SLVT gate's delay against the LVT one
 at global route, 25.8 against 31.7 ps), counted no margin for synthesis and
-used the table fitted on the worst paths' nets. Against its ECO variant it
-measured 395 ps at synthesis, 65 ps at placement, 30 ps at the clock tree and 18 ps at global route. Placement, the clock tree and global route are covered, and synthesis stays open for the reason given above.
+used the table fitted on the worst paths' nets. Against its third ECO
+variant it measured 395 ps at synthesis, 65 ps at placement, 30 ps at the
+clock tree and 18 ps at global route, and against its fifth, whose 108 hold
+buffers and higher final slack move the measure, 395, 73, 35 and 28 ps.
+Placement, the clock tree and global route are covered, and synthesis stays
+open for the reason given above.
 
 Scan and repair
 ---------------
@@ -1530,7 +1538,11 @@ model. Its runs are selected by plusargs.
      - descriptor write and invalidate during traffic on that index with
        slow fetches and a partial completion held back, busy polling,
        overrun, descriptor read, a write and an invalidate latched while the
-       fetch of a request on the index waits at the port
+       fetch of a request on the index waits at the port, then a write and
+       an invalidate whose flush is swept from 16 cycles before to 10 after
+       the fetch response of a cold line of another index, with one and
+       three entries waiting on that line, each sweep placing the flush
+       before the fill, between the fill and a replay, and after the replays
    * - test=reset_core
      - core reset alone mid-traffic, then a stale fetch response and a
        stale partial completion, and an access in the first cycle after, a

@@ -1,16 +1,17 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 of the memory-region translator is the block as routed in run
+Release 1.2 of the memory-region translator is the block as routed in run
 14 of the run records: the flow of commit 91679ac to GDS (the RTL with the
 page-list fetch ports registered at the block boundary, its constraints by
 mode, the flow with its hooks, SLVT clock cells and the table fitted on the
-worst paths' nets) and the ECO stage of commit b8bba28 on that routed
-database, with the sign-off set-up. Every check of the sign-off command
-passes on that database. The block is not signed off, because one of the
-project's own measurements, the stage margin of synthesis, stays open in
-the pending list with its figure and cause after three attempts. Release
-1.1 replaces release 1.0, which was run 13.
+worst paths' nets) and the ECO stage of commit 755be43 on that routed
+database (ECO 5, which repairs hold to 11 ps), with the sign-off set-up.
+Every check of the sign-off command passes on that database. The block is
+not signed off, because one of the project's own measurements, the stage
+margin of synthesis, stays open in the pending list with its figure and
+cause after three attempts. Release 1.2 replaces release 1.1, which was the
+third ECO of the same routed database.
 
 Contents
 --------
@@ -44,23 +45,26 @@ netlist, SPEF and SDC) are not committed. ``make handoff`` writes them from
 the ECO variant of the routed database into build/handoff, and the Integration notes say how
 they were checked.
 
-Passed in run 14
-----------------
+Passed in run 14, ECO 5
+-----------------------
 
 Setup and hold in both modes at SS, TT and FF with extracted parasitics
-(setup +20.8 ps at SS, hold +3.6 ps at FF), slew and capacitance, clock slew (58.1 ps at TT) and the port
-registers' distance from the mean clock arrival (22.3 ps at SS, against
-45.45 ps), the static IR drop (VSS 1.67%, VDD 1.30% at 78.3 mW), DRC, LVS as a connectivity trace,
-routing, the power grid, placement, macros, clock-domain crossings,
-constraints and exceptions, the RTL comparison, equivalence of the
-synthesized and final netlists, the bench on the RTL and on both netlists,
-coverage and mutants, all in the sign-off command, whose figures
-``signoff run --record`` wrote to runs/signoff.csv. The own checks pass for
-the clock tree (313.2 / 70.8 ps at SS, 209.8 / 58.2 ps at FF), scan shift through all 16 chains, the four-state
-run, the SLVT share (5.0%), utilization (58.4%), the stage margins of
-placement, the clock tree and global route, and the global-route
-correlation (1.13% against the ECO variant). The hand-off views agree with the flat block in every
-setup, hold and clock-to-output arc and in every pin of the abstract.
+(setup +31.2 ps at SS, hold +4.6 ps at FF), slew and capacitance, clock
+slew (57.4 ps at TT) and the port registers' distance from the mean clock
+arrival (22.2 ps at SS, against 45.45 ps), the static IR drop (VSS 1.67%,
+VDD 1.30% at 78.3 mW), DRC, LVS as a connectivity trace, routing, the power
+grid, placement, macros, clock-domain crossings, constraints and
+exceptions, the RTL comparison, equivalence of the synthesized and final
+netlists, the bench on the RTL and on both netlists, coverage and mutants,
+all in the sign-off command, whose figures ``signoff run --record`` wrote
+to runs/signoff.csv. The own checks pass for the clock tree (313.2 / 70.8 ps
+at SS, 209.7 / 57.8 ps at FF), scan shift through all 16 chains with both
+planted faults caught, the four-state run, the SLVT share (4.9%),
+utilization (58.4%), the stage margins of placement, the clock tree and
+global route, and the global-route correlation (1.08% against the ECO
+variant). The hand-off views agree with the flat block in every setup, hold
+and clock-to-output arc (largest differences 0.00, 0.00 and 1.05 ps) and in
+every pin of the abstract, and both planted faults fail their check.
 
 Open items
 ----------
@@ -69,43 +73,54 @@ Open items
    :header-rows: 1
 
    * - Item
-     - Figure (run 14, ECO variant)
+     - Figure (run 14, ECO 5)
      - Cause
    * - Stage margin of synthesis
      - 395 ps of drift, no margin in use
      - Synthesis sees neither the distances between units nor the repair
        buffers of the long paths, and the worst tenth of the drift is the
        L1 fill data, carried across the die. ABC's area script maps every
-       path for its least delay and takes no period (run 14b), the tool's
-       default script at 525 ps left the 64-bit bounds arithmetic 663.8 ps
-       short after placement (run 14c), and a required time in the area
-       script or a repair of the synthesized netlist with no wires held at
-       most 260.2 ps of a 400 ps margin (runs 15a and 15b). From placement
-       on, these paths are timed with their wires.
+       path for its least delay and takes no period (run 14b). Three
+       attempts missed: the tool's default script at 525 ps left the 64-bit
+       bounds arithmetic 663.8 ps short after placement (run 14c), a
+       required time in the area script only stopped its sizing earlier
+       (run 15a), and a repair of the synthesized netlist with no wires held
+       at most 260.2 ps of a 400 ps margin (run 15b). From placement on,
+       these paths are timed with their wires.
 
-The engines that balance to the block's insertion delay must meet it at SS
-and at FF separately, since the SLVT tree changes it by a different amount
-at each corner (Integration notes, Clocks).
+Two data pins of the merge macro u_merge.u_issued keep 4.55 and 5.68 ps of
+hold at FF, under the 6 ps that flat timing at a top can take away
+(Integration notes, Hand-off views). The engines that balance to the block's insertion
+delay must meet it at SS and at FF separately (Integration notes, Clocks).
 
 Runs of the release
 -------------------
 
-``signoff run signoff/mrt.toml --record`` ran on the ECO variant of commit
-b8bba28 in a clean clone, with the build folder linked to the cache of
-run 14, and ended in SIGNOFF PASS with 27 checks passed. Its figures were
-committed as runs/signoff.csv in commit d9bf293. ``make signoff`` then ran
-in a clean checkout of d9bf293, whose files were dated before the cache so
-that the flow's date rules left the stages whose inputs' content was
-unchanged. It rebuilt only the base run's GDS merge. Its sign-off run ended
-in SIGNOFF PASS with 28 checks passed, the record among them, and it exited 0. Its own checks
-passed for the clock tree, scan shift, the four-state run, the SLVT share,
-utilization, the stage margins of placement, the clock tree and global
-route, the global-route correlation and the hand-off views with both
-planted faults caught, and left the drift of synthesis open on the pending
-list. ``signoff run signoff/mrt.toml --release`` ran afterwards on the same
-database from the checkout of commit 9c59bac, whose flow, constraints and
-RTL are those of d9bf293, on eight threads. It ended in SIGNOFF PASS with 29
-checks passed, the record and the goals among them, in 19 minutes.
+``signoff run signoff/mrt.toml --record`` ran on ECO 5 in the working copy
+of commit 755be43, on eight threads, and ended in SIGNOFF PASS with 28
+checks passed. Its figures are runs/signoff.csv of that commit. ``make
+signoff`` then ran in a clean clone of 755be43 whose files were dated
+before the cache, so that the flow's date rules left the stages whose
+inputs' content was unchanged, with the build folder linked to the cache of
+run 14. It rebuilt no stage of the flow. Its sign-off run ended in SIGNOFF
+PASS with 28 checks passed, the record among them, and the command exited
+0. Its own checks passed for the clock tree, scan shift with both planted
+faults caught, the four-state run, the SLVT share, utilization, the stage
+margins of placement, the clock tree and global route, the global-route
+correlation and the hand-off views with both planted faults caught, and
+left the drift of synthesis open on the pending list.
+``signoff run signoff/mrt.toml --release`` then ran on the same database
+from that clone, with the locked limits beside it, on eight threads. It
+ended in SIGNOFF PASS with 29 checks passed, the lock, the record and the
+goals among them, and exited 0.
+
+Release 1.1
+-----------
+
+Release 1.1 was the third ECO of run 14 (ECO stage of commit b8bba28), with
+setup +20.8 ps at SS and hold +3.6 ps at FF, signed off by ``make signoff``
+from a clean checkout of commit d9bf293 and by ``signoff run --release``
+(SIGNOFF PASS, 29 checks). It left the same synthesis drift open.
 
 Release 1.0
 -----------

@@ -277,6 +277,26 @@ the measurement.
      - 0 router violations, DRC pass
      - 7,803 final
      - :doc:`closure_run14`
+   * - 14, ECO 4
+     - 9c59bac with the ECO's hold margin at 8 ps
+     - ECO variant, full sign-off run with every check passed
+     - +20.8 (extracted)
+     - 0 (extracted)
+     - +5.0 (extracted)
+     - \-
+     - 0 router violations, DRC pass
+     - 7,805 final
+     - :doc:`closure_run14`
+   * - 14, ECO 5
+     - 755be43 (ECO hold margin 11 ps)
+     - ECO variant, full sign-off run with every check passed; recorded
+     - +31.2 (extracted)
+     - 0 (extracted)
+     - +4.6 (extracted)
+     - \-
+     - 0 router violations, DRC pass
+     - 7,819 final
+     - :doc:`closure_run14`
    * - 15a
      - 9c59bac with the area script given a required time of 509 ps (not
        taken into the flow), two threads

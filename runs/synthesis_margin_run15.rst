@@ -1,12 +1,12 @@
 Run 15: a synthesis that works to a margin
 ==========================================
 
-Run 14 signed off with one of the project's own checks open: the setup
+Run 14 passed sign-off with one of the project's own checks open: the setup
 drift from synthesis to the extracted result is 395 ps, and synthesis has no
-margin in use. Runs 14b and 14c were the first two attempts. Run 15 is the
-third, in two trials on four threads against run 14's netlist and its
-routed result. Neither was taken into the flow, and the flow of release 1.1
-is unchanged.
+margin in use. Run 14b found that the area script reads no mapping period,
+and run 14c tried the default script with one. Run 15 makes two more
+attempts, in trials on two threads against run 14's netlist and its routed
+result. Neither was taken into the flow.
 
 The drift
 ---------
@@ -115,10 +115,10 @@ carry a margin of the drift's size.
 Outcome
 -------
 
-Three attempts have missed the synthesis margin: a mapping period that the
-area script does not read (14b), the default script with a period (14c),
-and a required time with the area script or a repair to the margin on the
-synthesized netlist (15a, 15b). The drift stays in the pending list with run
+Run 14b showed that the area script reads no mapping period. Three
+attempts have then missed the synthesis margin: the default script with a
+period (14c), a required time written into the area script (15a), and a
+repair to the margin on the synthesized netlist (15b). The drift stays in the pending list with run
 14's figure of 395 ps. Its cause is the wire and the repair buffers of the
 fill paths that cross the die, which synthesis does not see. Those paths
 are timed with their wires from placement on, whose margin covers the drift
