@@ -428,7 +428,8 @@ which the level above must keep in mind.
   alone (sign-off manual, closing), so the ECO stage repairs hold to 11 ps.
   At FF every endpoint of run 14's fifth ECO has 8 ps or more but two data
   pins of the merge macro u_merge.u_issued, wdata_in[22] at 4.55 ps and
-  wdata_in[54] at 5.68 ps, which the ECO's own view read above 11 ps. The
+  wdata_in[54] at 5.68 ps, whose driving net the ECO's repair timed with
+  estimated rather than extracted wire (run records, run 14). The
   top should therefore time the block flat at FF, with its parasitics, at
   least once before sign-off.
 * The reset inputs get a setup arc to their clock, which is the recovery

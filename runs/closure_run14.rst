@@ -200,12 +200,17 @@ same routed database. Both ended in SIGNOFF PASS.
 
 The two endpoints that stay under 6 ps in ECO 5 are data pins of the merge
 macro u_merge.u_issued (wdata_in[22] at 4.55 ps and wdata_in[54] at 5.68 ps),
-launched by u_merge.close_held_status[1]. The ECO's hold repair ended with
-every endpoint at 11.0 ps or more in its own view and added no buffer there,
-while a session on the routed start database with the fast corner alone
-read 4.95 ps on wdata_in[22], and a repair on ECO 5's result mended it with
-one buffer. The difference between the two views was not found. Release
-1.2 takes ECO 5.
+launched by u_merge.close_held_status[1]. A copy of the ECO script stopped
+after its hold repair shows why. wdata_in[22] read 4.95 ps before the
+repair and 11.84 ps after it, with no buffer of its own: the register's
+output net, whose loads were unchanged, was then timed with 5.7 fF of wire
+estimated from the placement instead of its extraction, and its clock to
+output and the next buffer read 7 ps slower. Routed and extracted, the net
+came back to about 3.6 fF of wire and the pin to 4.55 ps. A repair on ECO
+5's result mended it with one buffer in a probe. Reading the extraction
+again after the setup repair, so that only the nets that the ECO adds stay
+estimated, would let the hold repair see these pins; it was not run.
+Release 1.2 takes ECO 5.
 
 ::
 

@@ -47,8 +47,8 @@ in SIGNOFF PASS (28 checks, the record among them) and exit 0, with every other 
 
 Changed in release 1.2: the ECO stage repairs hold to 11 ps instead of 2 ps, because a top that times the block
 flat reads its internal hold 4 to 6 ps worse than the block alone. Every FF hold endpoint has 8 ps or more but
-two data pins of the merge macro u_merge.u_issued (4.55 and 5.68 ps), which the ECO's own view read above 11 ps
-(Integration notes, Hand-off views). The scan shift simulation takes every clock gate's functional enable as low
+two data pins of the merge macro u_merge.u_issued (4.55 and 5.68 ps), whose driving net the ECO's repair timed
+with estimated rather than extracted wire (Integration notes, Hand-off views). The scan shift simulation takes every clock gate's functional enable as low
 and is shown failing on a lost test enable and a lost scan input. The commands run of the bench sweeps a
 descriptor write and an invalidate across the L2 fill of another index.
 
