@@ -103,8 +103,9 @@ signoff`` then ran in a clean clone of 755be43 whose files were dated
 before the cache, so that the flow's date rules left the stages whose
 inputs' content was unchanged, with the build folder linked to the cache of
 run 14. It rebuilt no stage of the flow. Its sign-off run ended in SIGNOFF
-PASS with 28 checks passed, the record among them, and the command exited
-0. Its own checks passed for the clock tree, scan shift with both planted
+PASS with 28 checks passed, the record among them (the lock check was not
+applicable, since the clone had no locked limits beside it), and the
+command exited 0. Its own checks passed for the clock tree, scan shift with both planted
 faults caught, the four-state run, the SLVT share, utilization, the stage
 margins of placement, the clock tree and global route, the global-route
 correlation and the hand-off views with both planted faults caught, and
@@ -118,15 +119,15 @@ Release 1.1
 -----------
 
 Release 1.1 was the third ECO of run 14 (ECO stage of commit b8bba28), with
-setup +20.8 ps at SS and hold +3.6 ps at FF, signed off by ``make signoff``
-from a clean checkout of commit d9bf293 and by ``signoff run --release``
-(SIGNOFF PASS, 29 checks). It left the same synthesis drift open.
+setup +20.8 ps at SS and hold +3.6 ps at FF. It passed ``make signoff``
+from a clean checkout of commit d9bf293 and ``signoff run --release``
+(SIGNOFF PASS, 29 checks), and left the same synthesis drift open.
 
 Release 1.0
 -----------
 
 Release 1.0 was run 13 (flow of commit d7172de, ECO stage of commit 285eabc),
-signed off by ``make signoff`` from a clean checkout of commit ed770b0 and by
+which passed ``make signoff`` from a clean checkout of commit ed770b0 and
 ``signoff run --release``. It left four own checks open: the clock tree at
 353.0 ps of insertion delay and 84.9 ps of skew at SS, the drift of
 synthesis (384 ps) and placement (119 ps against 70 ps), and the global-route
