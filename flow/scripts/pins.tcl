@@ -35,9 +35,21 @@ proc ports {patterns} {
   return $names
 }
 
-# core clock at the middle of the south edge, below the sink centroid
+# core clock at the middle of the south edge, below the sink centroid, and the register clock 4.5 um east of
+# it, where the pin placer put it beside the register port's pins in run 14
 set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-place_pin -pin_name core_clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.4} -force_to_die_boundary
+set clock_pins [list core_clk $middle reg_clk [expr {$middle + 4.5}]]
+foreach {name x} $clock_pins {
+  place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.4} -force_to_die_boundary
+}
+
+# The pin placer keeps 1 um clear on either side of each clock pin. Packed at its minimum distance beside
+# core_clk, whose wire is wider and spaced wider, scan_out[12] and csr_wdata[16] left one M5 spacing violation
+# that detailed routing carried until its 61st iteration.
+set clock_windows {}
+foreach {name x} $clock_pins {
+  lappend clock_windows -exclude [format "bottom:%.2f-%.2f" [expr {$x - 1.0}] [expr {$x + 1.0}]]
+}
 
 # request in, west edge below the descriptor pair
 lassign [box u_desc.*u_ram_low.u_macro] - desc_bottom - -
@@ -67,10 +79,10 @@ set_io_pin_constraint -pin_names [ports {seg_* pcpl_* cpl_*}] \
 
 # register port, scan, test and reset ports, south edge west of the L1 pair
 lassign [box u_l1.*u_data_way0.u_macro] l1_left - - -
-set_io_pin_constraint -pin_names [ports {csr_* reg_clk reg_rst_n core_rst_n scan_* test_mode}] \
+set_io_pin_constraint -pin_names [ports {csr_* reg_rst_n core_rst_n scan_* test_mode}] \
   -region [format "bottom:%.2f-%.2f" [expr {[$core xMin] / double($dbu) + 2.0}] [expr {$l1_left - $halo - 2.0}]]
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$clock_windows
 
 # the flow's own pin placement must keep these
 foreach bterm [$block getBTerms] {
