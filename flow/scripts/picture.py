@@ -6,13 +6,14 @@ import klayout.lay as lay
 boxes, picture = sys.argv[1:3]
 colors = {
     "die": 0x202020, "other": 0x707070, "macro": 0x3050C0, "pin": 0xFF2020,
-    "u_csr": 0xFFD000, "u_desc": 0x00C0C0, "u_l1": 0x40E040, "u_l2": 0xFF8000, "u_merge": 0xE040E0,
-    "u_miss": 0xFF4040, "u_req_in": 0xFFFFFF, "u_seg_out": 0xA0FFA0, "u_split": 0x80A0FF,
+    "u_csr": 0xFFD000, "u_desc": 0x008B8B, "u_l1": 0x40E040, "u_l2": 0xFF8000, "u_merge": 0xE040E0,
+    "u_miss": 0x9A5B2E, "u_req_in": 0xFFFFFF, "u_seg_out": 0xA0FFA0, "u_split": 0x80A0FF, "change": 0x00FFFF,
 }
 units = {
     "u_req_in": "request input", "u_desc": "descriptors", "u_split": "page splitter", "u_l1": "L1 cache",
     "u_l2": "L2 cache", "u_miss": "miss tracking", "u_seg_out": "segment output", "u_merge": "completion merger",
     "u_csr": "register port", "other": "clock tree, repair, fill", "macro": "SRAM macro", "pin": "port",
+    "change": "cells added by the ECO",
 }
 
 # one layer a kind of box, named cells by their unit
@@ -52,7 +53,13 @@ for line in open(boxes):
     box = db.Box(*map(int, fields))
     if kind == "die":
         die = box
+    # a single cell is a few pixels wide, so an added one is drawn 3 um across
+    if kind == "change":
+        box = box.enlarged(1500, 1500)
     top.shapes(layer(kind)).insert(box)
+
+# a swatch only for kinds that the picture has
+units = {kind: name for kind, name in units.items() if kind in layers}
 
 # legend east of the die, one swatch a unit
 step = die.height() // (len(units) + 1)
