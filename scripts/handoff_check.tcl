@@ -1,6 +1,7 @@
 lassign $argv views figures
 set setup_hold_tolerance $::env(HANDOFF_SETUP_HOLD_PS)
 set output_tolerance $::env(HANDOFF_OUTPUT_PS)
+set sdc_tolerance $::env(HANDOFF_SDC_PS)
 set failures 0
 
 proc result {ok item detail} {
@@ -342,6 +343,153 @@ proc check_abstract {lef_path pins_path} {
   result [expr {$layers eq {M1 M2 M3 M4 M5 M6 M7} && $whole}] abstract/obstructions "layers $layers"
 }
 
+# port slack of one timing: {corner name worst {setup hold} means {clock ps} ports {port {kind setup hold}}}
+proc slack_figures {path line values} {
+  foreach value $values {
+    if {$value ne "none" && ![string is double -strict $value]} {
+      error "$path: unparsed figure '$value' in '$line'"
+    }
+  }
+  return $values
+}
+
+proc read_slack {path} {
+  set slack [dict create corner {} worst {} means {} ports {}]
+  foreach line [read_lines $path] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^corner (\S+)$} $line -> corner]} {
+      dict set slack corner $corner
+    } elseif {[regexp {^mean (\S+) (\S+)$} $line -> clock value] && [string is double -strict $value]} {
+      dict set slack means $clock $value
+    } elseif {[regexp {^worst (\S+) (\S+)$} $line -> setup hold]} {
+      dict set slack worst [slack_figures $path $line [list $setup $hold]]
+    } elseif {[regexp {^port (\S+) (input|output) (\S+) (\S+)$} $line -> port kind setup hold]} {
+      dict set slack ports $port [list $kind {*}[slack_figures $path $line [list $setup $hold]]]
+    } elseif {[regexp {^port (\S+) (clock|constant|untimed)$} $line -> port kind]} {
+      dict set slack ports $port [list $kind]
+    } else {
+      error "$path: unparsed line '$line'"
+    }
+  }
+  if {[dict get $slack corner] eq "" || [dict get $slack worst] eq "" || ![dict size [dict get $slack ports]]} {
+    error "$path has no corner, worst slack or ports"
+  }
+  return $slack
+}
+
+# lines of a constraint view that a plain SDC reader would not take
+proc plain_problems {path corner} {
+  set commands {create_clock create_generated_clock set_clock_groups set_clock_latency set_clock_uncertainty
+    set_clock_transition set_propagated_clock set_input_delay set_output_delay set_driving_cell set_input_transition
+    set_load set_case_analysis set_false_path set_max_delay set_min_delay set_multicycle_path set_disable_timing
+    set_timing_derate set_max_transition set_max_capacitance set_max_fanout}
+  set getters {get_ports get_clocks get_pins get_cells get_nets get_lib_cells all_inputs all_outputs all_clocks
+    all_registers}
+  set lines [read_lines $path]
+  set problems {}
+  if {![regexp "^# .* at $corner\\M.*make handoff" [lindex $lines 0]]} {
+    lappend problems "line 1 does not name the corner $corner and make handoff"
+  }
+  set number 0
+  foreach line $lines {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set command [lindex [split $line] 0]
+    if {$command ni $commands} {
+      lappend problems "line $number: $command is not an SDC command"
+    }
+    if {[regexp {[$;\\]} $line]} {
+      lappend problems "line $number: variable, separator or continued line"
+    }
+    foreach {match getter} [regexp -all -inline {\[([A-Za-z_]\w*)} $line] {
+      if {$getter ni $getters} {
+        lappend problems "line $number: \[$getter"
+      }
+    }
+  }
+  return $problems
+}
+
+# the plain constraint view against the block's own constraints at one mode and corner
+# Each is timed on the extracted database in a session of its own. Every port's worst setup and hold
+# slack and the block's worst must agree within the tolerance, and a port or figure on one side only fails.
+proc check_sdc {name view_path block_path view_slack_path} {
+  set item sdc/[string map {_ /} $name]
+  set corner [lindex [split $name _] end]
+  if {[catch {
+    set block [read_slack $block_path]
+    set view [read_slack $view_slack_path]
+    set problems [plain_problems $view_path $corner]
+  } message]} {
+    result 0 $item $message
+    return
+  }
+
+  set compared 0
+  set over 0
+  set worst {0 -}
+  set missing {}
+  set pairs [list "whole block" [dict get $block worst] [dict get $view worst]]
+  foreach port [lsort -dictionary -unique [concat [dict keys [dict get $block ports]] [dict keys [dict get $view ports]]]] {
+    foreach side {block view} {
+      if {![dict exists [set $side] ports $port]} {
+        lappend missing "$port is not in the $side's list"
+      }
+    }
+    if {![dict exists $block ports $port] || ![dict exists $view ports $port]} {
+      continue
+    }
+    set given [dict get $block ports $port]
+    set read [dict get $view ports $port]
+    if {[lindex $given 0] ne [lindex $read 0]} {
+      lappend missing "$port is [lindex $given 0] under the constraints and [lindex $read 0] under the view"
+    } elseif {[llength $given] == 3} {
+      lappend pairs $port [lrange $given 1 2] [lrange $read 1 2]
+    }
+  }
+  foreach {port given read} $pairs {
+    foreach check {setup hold} constraint $given timed $read {
+      if {$constraint eq "none" && $timed eq "none"} {
+        continue
+      }
+      if {$constraint eq "none" || $timed eq "none"} {
+        lappend missing "$port $check slack is $constraint under the constraints and $timed under the view"
+        continue
+      }
+      set difference [expr {$timed - $constraint}]
+      incr compared
+      if {abs($difference) > abs([lindex $worst 0])} {
+        set worst [list $difference "$port $check"]
+      }
+      if {abs($difference) > $::sdc_tolerance} {
+        incr over
+        puts [format "  over %s %s %s: constraints %.4f ps, view %.4f ps" $item $port $check $constraint $timed]
+      }
+    }
+  }
+
+  foreach line $missing {
+    puts "  missing $item $line"
+  }
+  foreach line $problems {
+    puts "  plain $item $line"
+  }
+  set means {}
+  dict for {clock value} [dict get $block means] {
+    lappend means "$clock [format %.3f $value] ps"
+  }
+  set ok [expr {$compared && !$over && ![llength $missing] && ![llength $problems] && [llength $means]}]
+  result $ok $item [format "%d ports, %d slacks, %d beyond %s ps, largest difference %.4f ps (%s), %d one-sided,\
+    %d not plain; mean arrival %s" [dict size [dict get $block ports]] $compared $over $::sdc_tolerance \
+    [lindex $worst 0] [lindex $worst 1] [llength $missing] [llength $problems] \
+    [expr {[llength $means] ? [join $means {, }] : "missing"}]]
+}
+
 check_abstract $views/mrt.lef $figures/pins.txt
 foreach path [lsort [glob -nocomplain $figures/flat_*.txt]] {
   set name [string range [file rootname [file tail $path]] 5 end]
@@ -350,6 +498,13 @@ foreach path [lsort [glob -nocomplain $figures/flat_*.txt]] {
 }
 if {![llength [glob -nocomplain $figures/flat_*.txt]]} {
   result 0 model "no flat figures in $figures"
+}
+foreach path [lsort [glob -nocomplain $figures/sdc_*.txt]] {
+  set name [string range [file rootname [file tail $path]] 4 end]
+  check_sdc $name $views/mrt_$name.sdc $path $figures/view_$name.txt
+}
+if {![llength [glob -nocomplain $figures/sdc_*.txt]]} {
+  result 0 sdc "no slack figures of the constraints in $figures"
 }
 puts "checked handoff views: $failures failed"
 if {$failures} {

@@ -49,6 +49,28 @@ switch -- $fault {
       return $line
     }}
   }
+  input_delay {
+    # req_valid's maximum input delay at SS, 20 ps later than its group's
+    set path $copy/mrt_func_SS.sdc
+    set channel [open $path]
+    set lines [split [read $channel] \n]
+    close $channel
+    set output {}
+    set done 0
+    foreach line $lines {
+      lappend output $line
+      if {!$done && [regexp {^set_input_delay -clock (\S+) -max (\S+) \[get_ports \{req_valid } $line -> clock delay]} {
+        lappend output "set_input_delay -clock $clock -max [format %.3f [expr {$delay + 20}]] \[get_ports req_valid\]"
+        set done 1
+      }
+    }
+    if {!$done} {
+      error "fault $fault found nothing to change in $path"
+    }
+    set channel [open $path w]
+    puts -nonewline $channel [join $output \n]
+    close $channel
+  }
   default {
     error "unknown fault $fault"
   }
