@@ -187,35 +187,54 @@ ECO_STAMP = $(FLOW_WORK)/eco.stamp
 # corner of sign-off's 60 ps limit. Hold is repaired to 11 ps, because a top that times this block flat reads
 # its internal hold 4 to 6 ps worse than the block alone. On run 14 that left 8 ps or more at FF at sign-off
 # on every endpoint but two pins of one merge macro.
-ECO_SETTINGS = ECO_PORT_CLOCK_PS=20 ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=11 ECO_SLEW_PS=300 \
+ECO_SETTINGS = ECO_PORT_CLOCK_PS=20 ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=11 ECO_HOLD_FLOOR_PS=8 ECO_SLEW_PS=300 \
   ECO_SLEW_CELL=BUFx4_ASAP7_75t_L ECO_SLEW_REACH_UM=40 ECO_CLOCK_SLEW_PS=70
 
-$(FLOW_WORK)/eco.hash: FORCE
-	(cat flow/scripts/eco.tcl $(FLOW_RESULTS)/6_final.odb; echo '$(ECO_SETTINGS)') | sha1sum | cmp -s - $@ || \
-	  (cat flow/scripts/eco.tcl $(FLOW_RESULTS)/6_final.odb; echo '$(ECO_SETTINGS)') | sha1sum > $@
+# The ECO runs in rounds, each on the routed and extracted result of the one before. A round's hold repair
+# times the nets it splits from their placement, which reads their wire slower than extraction does: on
+# run 16 a hold buffer for one load of u_miss.l2_fill_data[130] made the repair read 12.7 ps at an L2
+# macro's wd_in[2], which the extraction after routing put at 1.7 ps. The second round repairs such pins
+# on the extracted wires. Edits of a functional change (ECO_EDIT_TCL) belong to the first round only.
+ECO_ROUNDS = 2
 
-# A pin that still loses its access point (DRT-1231) is written to ECO_REROUTE_PINS, and the next attempt
+$(FLOW_WORK)/eco.hash: FORCE
+	(cat flow/scripts/eco.tcl $(FLOW_RESULTS)/6_final.odb; echo '$(ECO_SETTINGS) $(ECO_ROUNDS)') | sha1sum | cmp -s - $@ || \
+	  (cat flow/scripts/eco.tcl $(FLOW_RESULTS)/6_final.odb; echo '$(ECO_SETTINGS) $(ECO_ROUNDS)') | sha1sum > $@
+
+# A pin that still loses its access point (DRT-1231) is written to eco_reroute_pins.txt, and the next attempt
 # routes its net again. A third failure, or one without a new pin, stops the target.
-ECO_LOGS = $(FLOW_WORK)/logs/asap7/mrt/eco
 ECO_ATTEMPTS = 3
 
-$(ECO_STAMP): $(FLOW_WORK)/eco.hash
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	: > $(ECO_RESULTS)/eco_reroute_pins.txt
-	for attempt in $$(seq $(ECO_ATTEMPTS)); do \
-	  ECO_START=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(FLOW_RESULTS)/6_final.spef $(ECO_SETTINGS) \
-	    ECO_REROUTE_PINS=$(ECO_RESULTS)/eco_reroute_pins.txt \
-	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco && break; \
-	  cp $(ECO_LOGS)/eco.log $(ECO_LOGS)/eco_attempt$$attempt.log; \
-	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(ECO_LOGS)/eco.log > $(ECO_RESULTS)/eco_new_pins.txt; \
-	  if [ $$attempt -eq $(ECO_ATTEMPTS) ] || [ ! -s $(ECO_RESULTS)/eco_new_pins.txt ] || \
-	    grep -qxFf $(ECO_RESULTS)/eco_reroute_pins.txt $(ECO_RESULTS)/eco_new_pins.txt; then \
-	    echo "ECO: attempt $$attempt failed, see $(ECO_LOGS)/eco_attempt$$attempt.log"; exit 1; \
-	  fi; \
-	  cat $(ECO_RESULTS)/eco_new_pins.txt >> $(ECO_RESULTS)/eco_reroute_pins.txt; \
+# $(call eco_rounds,VARIANT,START_ODB,START_SPEF,FIRST_ROUND_SETTINGS)
+define eco_rounds
+	rm -rf $(FLOW_WORK)/results/asap7/mrt/$(1) $(FLOW_WORK)/logs/asap7/mrt/$(1) $(FLOW_WORK)/reports/asap7/mrt/$(1)
+	mkdir -p $(FLOW_WORK)/results/asap7/mrt/$(1) $(FLOW_WORK)/logs/asap7/mrt/$(1)
+	results=$(FLOW_WORK)/results/asap7/mrt/$(1); logs=$(FLOW_WORK)/logs/asap7/mrt/$(1); \
+	start=$(2); spef=$(3); edit='$(4)'; \
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  : > $$results/eco_reroute_pins.txt; \
+	  for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	    env ECO_START=$$start ECO_SPEF=$$spef $(ECO_SETTINGS) $$edit ECO_REROUTE_PINS=$$results/eco_reroute_pins.txt \
+	      $(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco && break; \
+	    cp $$logs/eco.log $$logs/eco_round$${round}_attempt$$attempt.log; \
+	    sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$$$/\1/p' $$logs/eco.log > $$results/eco_new_pins.txt; \
+	    if [ $$attempt -eq $(ECO_ATTEMPTS) ] || [ ! -s $$results/eco_new_pins.txt ] || \
+	      grep -qxFf $$results/eco_reroute_pins.txt $$results/eco_new_pins.txt; then \
+	      echo "ECO $(1): round $$round, attempt $$attempt failed, see $$logs/eco_round$${round}_attempt$$attempt.log"; exit 1; \
+	    fi; \
+	    cat $$results/eco_new_pins.txt >> $$results/eco_reroute_pins.txt; \
+	  done; \
+	  $(ORFS) FLOW_VARIANT=$(1) do-6_report || exit 1; \
+	  cp $$logs/eco.log $$logs/eco_round$$round.log; \
+	  cp $$results/6_final.odb $$results/eco_round$$round.odb; \
+	  cp $$results/6_final.spef $$results/eco_round$$round.spef; \
+	  start=$$results/eco_round$$round.odb; spef=$$results/eco_round$$round.spef; edit=; \
 	done
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=$(1) do-gds
+endef
+
+$(ECO_STAMP): $(FLOW_WORK)/eco.hash
+	$(call eco_rounds,eco,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/6_final.spef,)
 	touch $@
 
 eco: finish

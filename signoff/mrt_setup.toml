@@ -1,4 +1,3 @@
-design = "design.json"
 
 [[mode]]
 name = "func"

@@ -26,8 +26,70 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# pins of each net at the start, to find the nets whose extraction no longer holds
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+set start_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_pins [$net getName] [net_pins $net]
+  }
+}
+
+# Nets whose pins are still those of the start take their extraction, and the nets that the ECO added or
+# rewired are estimated from the placement. The extraction is copied without the rewired nets first, since
+# their old wires no longer reach the same pins.
+proc read_extraction {} {
+  global block start_pins
+  set stale {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && [dict exists $start_pins $name] && [dict get $start_pins $name] ne [net_pins $net]} {
+      dict set stale $name 1
+    }
+  }
+  set kept [file join $::env(RESULTS_DIR) eco_kept.spef]
+  set source [open $::env(ECO_SPEF)]
+  set target [open $kept w]
+  set dropped {}
+  set skip 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> key name] && [dict exists $stale [string map {\\ {}} $name]]} {
+      dict set dropped $key 1
+    } elseif {[regexp {^\*D_NET (\S+) } $line -> key]} {
+      set skip [dict exists $dropped $key]
+    }
+    if {!$skip} {
+      puts $target $line
+    } elseif {$line eq "*END"} {
+      set skip 0
+    }
+  }
+  close $source
+  close $target
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $kept
+  }
+  utl::info FLW 951 "ECO: [dict size $stale] rewired nets estimated, the rest extracted"
+}
+
 remove_fillers
 global_route -start_incremental
+
+# nets whose wires must be routed again, besides those of new and changed cells
+set rewired {}
+
+# a functional change made as an ECO edits the netlist here, ahead of the clock and timing repair
+if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
+  source $::env(ECO_EDIT_TCL)
+}
 
 # Registers that capture from an input port and that the routed tree clocks more than ECO_PORT_CLOCK_PS
 # before the registers' mean get a buffer before their leaf. The input budgets count from that mean, and
@@ -72,9 +134,6 @@ dict for {net pins} $early {
 }
 utl::info FLW 941 [format "ECO: mean register clock %.1f ps, %d port registers on %d leaves held back" $mean \
   [llength [concat {*}[dict values $early]]] $count]
-
-# Clock nets whose wires must be routed again, besides those of new and changed cells
-set rewired {}
 
 # Register clock pins on nets with no clock gate above them, by net, as {x y arrival}. A register, or a clock
 # gate, is moved to another such net near it whose registers arrive when it should. Gated nets are never
@@ -218,14 +277,9 @@ dict for {gate cell} $larger_gates {
 }
 utl::info FLW 950 "ECO: [dict size $larger_gates] clock gates with a slow edge at their registers made larger"
 
-# From here the nets that the repair adds or splits are estimated from the placement, and every other net
-# keeps its extraction. Timed without wire (EST-0027), four endpoints behind a new slew buffer of run 12's
-# ECO came out 1.3 ps short after routing. The estimate follows the clock pin moves above, which it does not
-# track (EST-0104).
-estimate_parasitics -placement
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+# From here the nets that the repair adds or splits are estimated from the placement. Timed without wire
+# (EST-0027), four endpoints behind a new slew buffer of run 12's ECO came out 1.3 ps short after routing.
+read_extraction
 
 # Data nets over ECO_SLEW_PS at the extracted wires get a buffer for the loads that are over. The flow's
 # repair estimates these nets from their placement and passed them, while the extracted scan enable of the
@@ -288,7 +342,54 @@ utl::info FLW 948 "ECO: $count buffers on [dict size $slow_loads] nets over [for
 # hold buffers to a database whose hold was already met.
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_last_gasp
+
+# The setup repair leaves the nets it touched estimated, rewired or not. Run 14's fifth ECO then timed the
+# output net of u_merge.close_held_status[1] with 5.7 fF of estimated wire against about 3.6 fF extracted, and
+# two FF hold endpoints behind it came out 4.55 and 5.68 ps at sign-off against the 11 ps repaired here.
+read_extraction
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS)
+
+# The repair times every net that it tries a buffer on from the placement, also where it takes the buffer out
+# again. On run 16 it read 12.5 fF on the output net of u_miss.l2_fill_data[130], which kept its 9.2 fF of
+# extracted wire, and so read 12.7 ps at an L2 macro's wd_in[2], which sign-off put at 1.7 ps. With the
+# extraction read again, each endpoint still under ECO_HOLD_FLOOR_PS gets a hold buffer in front of it, where
+# its setup slack allows one.
+set hold_cell [lindex $::env(HOLD_BUFFERS) 0]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  read_extraction
+
+  # The endpoints are read off the paths before any setup query, which retimes the design and frees the paths.
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_FLOOR_PS) -group_path_count 1000 \
+                      -endpoint_path_count 1] {
+    lappend ends [get_property $path_end endpoint] [get_property $path_end slack]
+  }
+  set short {}
+  foreach {pin hold} $ends {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $::env(ECO_SETUP_MARGIN_PS) + 20.0} {
+      utl::warn FLW 953 [format "ECO: %s is %.1f ps short of hold with %.1f ps of setup, left as it is" [get_full_name $pin] \
+        [expr {$::env(ECO_HOLD_FLOOR_PS) - $hold}] $setup]
+      continue
+    }
+    lappend short $pin
+  }
+  if {![llength $short]} {
+    break
+  }
+  set count 0
+  foreach pin $short {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $hold_cell \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_hold_${pass}_$count \
+      -net_name eco_hold_net_${pass}_$count
+    incr count
+  }
+  utl::info FLW 952 "ECO: pass $pass, $count hold endpoints under $::env(ECO_HOLD_FLOOR_PS) ps on extracted wires buffered"
+}
 
 # Cells of the start stay where they are while the new and resized ones are legalized.
 set locked {}
@@ -510,7 +611,12 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 940 "ECO: [dict size $touched] nets routed again"
-global_route -end_incremental
+
+# The incremental route counts the kept wires of every untouched net against its capacity, and on run 16
+# it stopped with GRT-0116 where detailed routing has room. Its overflow is reported, and detailed routing
+# and sign-off's routing and DRC checks judge the result.
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
