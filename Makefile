@@ -11,6 +11,7 @@ export TMPDIR := /tmp
 all: ci
 
 include $(sort $(wildcard mk/*.mk))
+include eco/first_reject/eco.mk
 
 lock:
 	$(SIGNOFF) lock

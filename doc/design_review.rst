@@ -7,8 +7,11 @@ case. Rows 1 to 10 come from the review of the first plan, rows 11 to 15
 from its second review, rows 16 to 21 from the review of the changes made at
 RTL freeze (clock gates split after placement, scan enable by mode, fetch
 response capture), row 22 from the review of the L2 fill's early way
-choice, rows 23 to 29 from the review of the registered fetch boundary, and
-rows 30 to 34 from the review of the SLVT clock cells. Every row but row 22,
+choice, rows 23 to 29 from the review of the registered fetch boundary, rows
+30 to 34 from the review of the SLVT clock cells, and rows 35 to 43 from the
+review of the first-reject capture of release 1.3, whose reviewer had the
+requirements, the Plan, the change's part of the Interface document and the
+scan chains of the Integration notes. Every row but row 22,
 which is accepted, is fixed in the Plan and the Interface document or in the
 file named.
 
@@ -320,3 +323,92 @@ Testbench runs are named by their plusargs. The Murphi models are run by
      - The Plan gives 20 ps as the clock stage's aim, with the figure
        reached, and sign-off's bar of 45.45 ps as the requirement.
      - Plan, Clock tree; sign-off's port skew check of run 14
+   * - 35
+     - Clear race. The rule named two internal edges, the one on which the
+       clearing write takes effect and the one on which a reject is
+       counted, and neither is seen at the ports, so a bench could not
+       tell which outcome a reject near a clearing write must have.
+     - moderate
+     - The Interface gives the outcome at the ports in a table (a reject
+       shown by a COUNT_REJECT read before the write is never captured,
+       the first reject of a request accepted after the write's
+       acknowledge is captured, and either outcome in between), and states
+       that bits 2:0 clear on the edge on which the write is latched and the
+       capture one edge later, so that a same-edge sweep against
+       STATUS.stale_fetch tells the rule from its opposite.
+     - Interface, Reject capture; errors run (clear race sweeps, seen
+       failing on a design that clears bit 3 on the write's own edge and on
+       one that loses the reject of the clearing edge)
+   * - 36
+     - Which reject is first was not defined when two are counted on one
+       edge, for example a bounds reject decided a stage later than an
+       invalid descriptor.
+     - moderate
+     - Every check is decided at the compare stage of mrt_desc, so at most
+       one reject is counted on an edge, in the order of acceptance. The
+       Interface and the Plan say so.
+     - Interface, Reject capture; Plan, Changes made as an ECO; errors run
+       (first reject of each reason held through later ones)
+   * - 37
+     - A core reset between the reads of ERROR_INFO and ERROR_HANDLE gives
+       a handle of a later capture, against the text that the handle holds
+       the same capture until software clears it.
+     - moderate
+     - The Interface says that the handle holds the capture until software
+       clears it or the core domain is reset.
+     - Interface, Reject capture; reset_core run (capture after a reset)
+   * - 38
+     - A clearing write that waits on the core domain during a core reset
+       may take effect after the first reject following the reset and
+       clear its capture, against the text that such a reject is captured.
+     - moderate
+     - The Interface states that the order of the two is free and that the
+       reject is then held or cleared.
+     - Interface, Reject capture. Not tested: the bench does not issue a
+       clearing write across a core reset.
+   * - 39
+     - The Plan said that a reset of either domain loses no access, and the
+       Interface that an access in flight at a register reset is carried
+       out once or not at all, so a driver could not tell a lost clear from
+       a new capture.
+     - moderate
+     - The Plan now follows the Interface. A register reset does not change
+       the capture by itself, and a clearing write in flight is carried out
+       once or not at all.
+     - Plan, Register port and commands; reset_reg run (capture kept over
+       register resets). Not tested: a clearing write cut by a register
+       reset.
+   * - 40
+     - The change adds core_clk flops to the scan chains, so the chain
+       table, the total and the shift length of the Integration notes
+       would be wrong, and nothing said that the ECO stitches the new
+       flops.
+     - moderate
+     - The ECO puts each new flop into the nearest core_clk chain. The
+       Integration notes give the chains of the release 1.3 database from
+       its scan shift simulation.
+     - Integration notes, Scan; make scan-shift on the ECO's database
+   * - 41
+     - The Plan did not record the change, its unit or the stage at which
+       the key and tag are taken.
+     - minor
+     - Added under Changes made as an ECO.
+     - Plan, Changes made as an ECO
+   * - 42
+     - A driver that writes back the STATUS value it read, or writes all
+       ones, clears a capture that nobody has read.
+     - minor
+     - The Interface tells drivers to write bit 3 only after reading the
+       capture, and to clear bits 2:0 with bit 3 written as 0.
+     - Interface, Reject capture; errors run (writes of 0x7 and 0xFFFFFFF7
+       keep the capture)
+   * - 43
+     - The text said that error_captured always reads the same as
+       ERROR_INFO.valid, which two reads with a capture between them
+       contradict, and did not say what a read in the cycle of a capture
+       returns.
+     - minor
+     - The Interface says that the two are one register bit, and that a
+       read returns 0 or the whole capture, never a mix.
+     - Interface, Reject capture; random runs (ERROR_INFO and ERROR_HANDLE
+       read in mid-traffic against the model)

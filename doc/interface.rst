@@ -399,9 +399,10 @@ and unmapped addresses ignore writes. Counters are 32 bits and wrap.
    * - 0x0014
      - STATUS
      - RO, W1C
-     - bit 0 stale_fetch, bit 1 stale_completion, bit 2 command_overrun
-       (sticky, write 1 to clear); bit 8 command_busy and bit 9
-       read_valid (read only)
+     - bit 0 stale_fetch, bit 1 stale_completion and bit 2
+       command_overrun (sticky, write 1 to clear), bit 3 error_captured
+       (write 1 to clear and arm the reject capture), bit 8 command_busy
+       and bit 9 read_valid (read only)
    * - 0x0020
      - COMMAND
      - WO
@@ -462,6 +463,16 @@ and unmapped addresses ignore writes. Counters are 32 bits and wrap.
      - COUNT_PAGE_FAULTS
      - RO
      - requests ended by a page fault
+   * - 0x00C0
+     - ERROR_HANDLE
+     - RO
+     - bits 23:0 handle of the captured request
+   * - 0x00C4
+     - ERROR_INFO
+     - RO
+     - bits 7:0 tag of the captured request, bits 10:8 reason (1
+       descriptor not valid, 2 key mismatch, 3 rights, 4 bounds or page
+       limit), bit 31 valid
 
 Commands
 ~~~~~~~~
@@ -496,6 +507,71 @@ is free.
 The drain waits on the DMA engine and the host interface, without bound.
 The register handshake itself never waits for it.
 
+Reject capture
+~~~~~~~~~~~~~~
+
+The block keeps the first request that the checks of Request checking
+reject. ERROR_HANDLE holds its handle as the request presented it, and
+ERROR_INFO its tag, the reason and a valid bit. The reason is the check that
+is counted for the request, with 1 for a descriptor that is not valid, 2 for
+a key mismatch, 3 for rights and 4 for bounds or the page limit. STATUS bit 3
+(error_captured) and ERROR_INFO bit 31 are the same register bit. The two
+registers, STATUS bit 3 and the rules of this section are the change of
+release 1.3. The addresses 0x00C0 and 0x00C4 were unmapped in earlier
+releases and read 0.
+
+Every check of a request is decided at one stage, so rejects are counted in
+the order in which their requests were accepted, at most one on a core_clk
+edge. The capture is armed by a core reset and by a write of 1 to STATUS
+bit 3. While it is armed, the next rejected request is captured on the
+core_clk edge on which it is counted in its COUNT_REJECT register, and from
+that edge on the valid bit reads 1. A capture that is held is not changed by
+later rejects, which are still counted. While nothing is captured,
+ERROR_HANDLE and ERROR_INFO read 0. A read samples the whole register in one
+core_clk cycle, so a read in the cycle of a capture returns 0 or the complete
+capture, never a mix.
+
+A write of 1 to STATUS bit 3 clears the capture and arms it again. The
+sticky bits 2:0 are cleared on the core_clk edge on which the core domain
+latches the write, and an event on that edge stays set. The capture is
+cleared one edge later, and a reject that is counted on that later edge is
+captured, so the registers then hold that request. A reject counted on the
+edge on which the write is latched is cleared with the capture. A write of 0
+to bit 3 changes nothing, and each bit of a STATUS write acts on its own.
+Seen at the ports, the outcome of a reject near a clearing write is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reject
+     - Outcome
+   * - already shown by a COUNT_REJECT read that was acknowledged before the
+       write's csr_req rose
+     - cleared by the write, never captured by the new arming
+   * - of the first rejected request accepted after the write's csr_ack rose
+     - captured, unless an earlier reject was captured after the write
+   * - counted between these two points
+     - the first such reject is captured, or, if it was counted before the
+       write took effect, nothing is captured and ERROR_INFO reads 0
+
+Software reads ERROR_INFO first. When its valid bit is 1, ERROR_HANDLE holds
+the same capture until software clears it or the core domain is reset. When
+the valid bit was 0, a capture can land before ERROR_HANDLE is read, and that
+read may then return the new handle, which software ignores. Because a write
+of 1 to bit 3 discards the capture, a driver writes it only after reading the
+capture, and clears bits 2:0 with bit 3 written as 0.
+
+No request is accepted while the core domain is in reset, so none is
+captured then. A request accepted in the first cycle after a core reset is
+checked as usual and, if it is rejected, captured. A clearing write that
+waited on the core domain during the reset is carried out after the reset
+ends (see Resets). Whether it takes effect before or after a reject counted
+in the first cycles after the reset is free, so that reject is either held
+or cleared by it. A register reset does not change the capture by itself,
+and a clearing write in flight when it starts is carried out once or not at
+all.
+
 Resets
 ------
 
@@ -507,8 +583,9 @@ register handshake to idle.
 
 A core reset (core_rst_n low) returns the core domain to its reset state.
 Every descriptor becomes invalid, both caches are cleared, every tag is
-closed, every miss entry is freed, the counters, RIGHTS_MASK, STATUS and
-STAGING are cleared, and a running command is abandoned. The core domain
+closed, every miss entry is freed, the counters, RIGHTS_MASK, STATUS,
+STAGING, ERROR_HANDLE and ERROR_INFO are cleared, the reject capture is
+armed, and a running command is abandoned. The core domain
 enters reset by the third core_clk edge after core_rst_n falls, because the
 reset passes the synchronizer and each unit's reset pipeline, and a transfer
 on those edges may be lost. While the core domain is in reset, req_ready,

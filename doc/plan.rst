@@ -471,7 +471,10 @@ two-flop synchronizer, with address, direction and data held stable, and
 returns by an acknowledge level through another. Every control signal
 crosses through mrt_sync or mrt_reset_sync, and data crosses only while the
 sending side holds it stable. A reset of either domain alone returns both
-halves of the handshake to idle without losing or doubling an access.
+halves of the handshake to idle and never doubles an access. An access in
+flight when a register reset starts is carried out once or not at all, and
+one waiting on a core reset is carried out once after it (Interface,
+Resets).
 
 A COMMAND write is acknowledged as soon as the core domain has latched it.
 The command then runs outside the handshake, and STATUS.command_busy stays
@@ -1733,3 +1736,40 @@ One change was made to the clock plan after the freeze.
      - Run 13's routed tree had 353.0 ps of insertion delay and 84.9 ps of
        skew at the slow corner, against 350 ps and 80 ps.
      - Clock tree
+
+Changes made as an ECO
+----------------------
+
+Once the design is frozen, a functional change is made as an ECO on the
+routed database of the release before it. Its RTL and bench changes are
+patches under eco/, which make applies to a copy of the frozen files, and
+the patched RTL is synthesized on its own so that the fan-in cones of its
+new and changed registers can be built into the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Units and registers
+   * - 1.3
+     - First-reject capture: ERROR_HANDLE, ERROR_INFO and STATUS bit 3
+       (Interface, Reject capture).
+     - mrt_desc carries the request's key through its compare stage
+       (compare_key) and holds it with the checked request (checked_key), 32
+       flops. mrt_csr_core loads the handle, tag and reason of the checked
+       request in the cycle before its reject is counted (error_handle,
+       error_tag, error_reason, 34 flops behind their own clock gate), and
+       sets error_valid on the counting edge. A write of 1 to STATUS bit 3 is
+       held one cycle (error_clear), so that the load can tell whether a
+       reject counted on the clearing edge is kept. 68 flops in all. The
+       read data register reply_data is the only existing register whose
+       next state changes.
+
+Every check of a request is decided at the compare stage of mrt_desc, so at
+most one reject is counted on an edge, in the order of acceptance. The
+handle, tag and reason are taken from the checked registers of mrt_desc,
+which hold the rejected request for exactly the cycle in which its event
+register is high. A separate holding register in mrt_desc would be
+overwritten by a reject on the next edge before the capture, and a second
+stage would cost 48 more flops.

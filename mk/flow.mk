@@ -164,17 +164,20 @@ cell-check: final
 	grep -m1 "^FAIL cells:slvt_share " $(OWN_LOGS)/cells_fault.log
 
 route-picture: final
-	PICTURE_STAGE=6_final $(ORFS) FLOW_VARIANT=$(notdir $(FINAL_RESULTS)) run RUN_SCRIPT=flow/scripts/picture.tcl \
+	PICTURE_MARK_FILE=$(PICTURE_MARK_FILE) PICTURE_STAGE=6_final $(ORFS) FLOW_VARIANT=$(notdir $(FINAL_RESULTS)) run RUN_SCRIPT=flow/scripts/picture.tcl \
 	  RUN_LOG_NAME_STEM=picture_final
 	$(PYTHON_EXE) flow/scripts/picture.py $(dir $(FLOW_REPORTS))$(notdir $(FINAL_RESULTS))/6_final_boxes.txt \
 	  $(dir $(FLOW_REPORTS))$(notdir $(FINAL_RESULTS))/6_final.png
 
-# the routed design through every check of both modes, then the own checks and the hand-off views
-signoff: final
+# The base's routed design and then the release's ECO through every check of both modes, each followed by the
+# own checks, and the hand-off views of the release
+signoff: final first-reject
 	status=0; \
 	taskset -c $(FLOW_CPUS) signoff run $(FLOW_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k clock-check cell-check scan-shift scan-shift-faults xcheck measure route-picture || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	taskset -c $(FLOW_CPUS) signoff run $(FIRST_REJECT_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
+	$(MAKE) --no-print-directory first-reject-checks || status=1; \
+	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(FIRST_REJECT_RESULTS) || status=1; \
 	exit $$status
 
 # The last violations of the routed database are repaired as a variant of their own, whose final report

@@ -1,0 +1,1 @@
+u_csr.u_core.reply_data
