@@ -9,10 +9,13 @@ copy has its own neighbours, clocks and resets. The ports and registers are
 specified in the Interface document, and the budgets and the floorplan in
 the Plan.
 
-The clock, scan and view figures below are those of run 14's fifth ECO
-variant in the run records, the database of release 1.2, and the other
-figures are run 11's where a section says so. The sign-off command and the project's own
-clock-tree check pass on that database (see Sign-off status).
+The clock, pin, scan and power figures below are those of run 16, the
+base of release 1.3 after its ECO stage (the frozen RTL and constraints of
+release 1.2, run records), on which the sign-off command and the project's
+own clock-tree check pass. The figures of the views and their check are
+those of release 1.2 (run 14's fifth ECO), where a table says so. Release 1.3
+adds the first-reject capture to run 16 as an ECO, and its figures replace
+these once its own run has been judged.
 
 Clocks
 ------
@@ -24,7 +27,7 @@ host interface's registers on the fetch channel are clocked at that delay
 too, or the difference is taken from the channel's budget. The earliest and
 latest register give the range of the block's own tree around that mean.
 
-.. list-table:: core_clk insertion delay at the registers, run 14 (ECO 5)
+.. list-table:: core_clk insertion delay at the registers, run 16
    :header-rows: 1
 
    * - Corner
@@ -34,47 +37,52 @@ latest register give the range of the block's own tree around that mean.
      - Skew (ps)
      - Macro clock pins (ps)
    * - SS
-     - 264.9
-     - 242.4
-     - 313.2
-     - 70.8
-     - 274.7 to 289.3
+     - 254.7
+     - 218.1
+     - 279.0
+     - 60.9
+     - 263.4 to 289.9
    * - TT
-     - 201.2
+     - 193.8
      - not measured
      - not measured
      - not measured
      - not measured
    * - FF
-     - 166.8
-     - 151.9
-     - 209.7
-     - 57.8
-     - 175.6 to 187.3
+     - 161.0
+     - 136.8
+     - 190.1
+     - 53.3
+     - 167.6 to 186.0
 
 Each register's arrival is taken midway between its early and late latency,
 with the functional constraints (5% derates, BUFx2 driving the clock port)
 on the extracted database, as the clock-tree check measures it. The limits
 are 350 ps of insertion delay and 80 ps of skew (Plan, section Clock tree),
-and run 14 meets both at every corner. The means are the sign-off command's
+and run 16 meets both at every corner. The means are the sign-off command's
 clock arrival figures, and the rest is the clock-tree check's report. The
-port registers lie within 22.2 ps of the mean at SS, against sign-off's bar of
-45.45 ps.
+port registers lie within 24.3 ps of the mean at SS, against sign-off's bar
+of 45.45 ps.
 
 The tree is built of BUFx12 in SLVT, with ICGx4 and ICGx5 clock gates in
-SLVT, so its delay changes from FF to SS by a ratio of its own (1.59 on
+SLVT, so its delay changes from FF to SS by a ratio of its own (1.58 on
 the means above). An engine must therefore meet the block's mean at SS and
 at FF separately, not one figure scaled across corners. An engine whose
-clock comes early at FF takes that time from the block's input hold:
-at FF the worst input hold slack is 11.5 ps (fetch_rsp_data[153] into
-u_miss.l2_fill_data[153]), and 3 input hold endpoints have less than 12 ps,
-so an engine clock may come at most 11.5 ps before the block's mean there. Engines built with the same clock cells follow the block across
-corners. Release 1.0 gave 304.8 ps at SS and 180.8 ps at FF, and engines
-balanced to those figures would now be late. Release 1.1 gave the same
-means as release 1.2 within 0.3 ps.
+clock comes early at FF takes that time from the block's input hold: at FF
+the worst input hold slack is 10.4 ps (fetch_rsp_data[78] into
+u_miss.l2_fill_data[78]), so an engine clock may come at most 10.4 ps before
+the block's mean there. Engines built with the same clock cells follow the
+block across corners. Release 1.2 gave 264.9 ps at SS and 166.8 ps at FF,
+and release 1.0 304.8 ps and 180.8 ps, so engines balanced to those figures
+would now be late.
 
-reg_clk is 200 MHz and asynchronous to core_clk. Its 87 registers arrive at
-94.1 ps on average at SS, 69.8 ps at TT and 56.6 ps at FF (run 14, ECO 5). In the shift mode both clocks run at 100 MHz.
+Every hold endpoint of the block has at least 6 ps of slack at SS, TT and
+FF, in both modes, so that a top that times the block flat, which reads
+internal hold 4 to 6 ps worse than the block alone, still meets hold inside
+it. Run 16 has 26.0 ps at SS, 18.2 ps at TT and 10.4 ps at FF.
+
+reg_clk is 200 MHz and asynchronous to core_clk. Its registers arrive at
+93.9 ps on average at SS, 70.6 ps at TT and 57.8 ps at FF (run 16). In the shift mode both clocks run at 100 MHz.
 
 Port budgets
 ------------
@@ -124,9 +132,10 @@ Pin map
 
 The pins lie on the edges of the plan, the east and west ones on M4 and the
 north and south ones on M5. Positions are the pin centres in um from the
-die's south-west corner (die 241.974 x 151.740 um), along the edge.
+die's south-west corner (die 241.974 x 151.740 um), along the edge, as run
+16 placed them. The functional change of release 1.3 keeps every pin.
 
-.. list-table:: signal pins of run 11
+.. list-table:: signal pins of run 16
    :header-rows: 1
 
    * - Edge
@@ -155,23 +164,25 @@ die's south-west corner (die 241.974 x 151.740 um), along the edge.
      - x = 154.9 to 172.8
    * - south
      - M5
-     - core_clk (x = 121.0), reg_clk (125.4), core_rst_n, reg_rst_n,
+     - core_clk (x = 121.0), reg_clk (125.5), core_rst_n, reg_rst_n,
        test_mode, csr_* but csr_addr[1:0], scan_out
-     - x = 118.3 to 127.9
+     - x = 118.3 to 131.8
    * - south
      - M5
      - scan_en, scan_in, csr_addr[1:0]
      - x = 3.1 to 4.9
 
-scan_en, scan_in and the unread csr_addr[1:0] were left by the pin placer at
-the south-west corner, 115 um from the other south pins. The chains start
-there, so the chip's scan routing reaches that corner.
+core_clk and reg_clk are placed by the floorplan, and no other pin lies
+within 1 um of either, so that their wider clock wires have room on M5.
+scan_en, scan_in and the unread csr_addr[1:0] lie at the south-west corner,
+115 um from the other south pins. The chains start there, so the chip's scan
+routing reaches that corner.
 
-The supply pins are the straps of the top mesh, 1.6 um wide. On M9 they run
-north-south over the whole die, VDD at x = 25, 75, 125, 175 and 225 um and
-VSS at x = 50, 100, 150 and 200 um. On M8 they run east-west over the whole
-die, 21.6 um apart for each rail, VSS from y = 6.08 um and VDD from y =
-16.88 um (strap centres).
+The supply pins are the straps of the top mesh, 1.7 um wide on M9 and 2.0 um
+on M8 as the database gives them. On M9 they run north-south over the whole
+die, 43 for each rail, VDD at x = 4.319 + 5.556 k um and VSS 2.778 um east of
+each VDD strap. On M8 they run east-west, 25 for each rail, VDD at y = 6.08 +
+6 k um and VSS at y = 3.08 + 6 k um (strap centres).
 
 Resets
 ------
@@ -243,7 +254,7 @@ placement, so their lengths are fixed when the layout is. The kit's scan flop
 has only an inverted output, so a chain inverts when it holds an odd number
 of flops.
 
-.. list-table:: chains of run 14 (ECO 5)
+.. list-table:: chains of run 16
    :header-rows: 1
 
    * - Chain
@@ -252,73 +263,75 @@ of flops.
      - Inverting
    * - 0
      - core_clk
-     - 592
+     - 602
      - no
    * - 1
      - core_clk
-     - 601
-     - yes
+     - 590
+     - no
    * - 2
      - core_clk
-     - 591
+     - 587
      - yes
    * - 3
      - core_clk
-     - 592
+     - 602
      - no
    * - 4
      - core_clk
-     - 584
+     - 578
      - no
    * - 5
      - core_clk
-     - 592
+     - 598
      - no
    * - 6
      - core_clk
-     - 592
-     - no
+     - 593
+     - yes
    * - 7
      - core_clk
-     - 591
+     - 585
      - yes
    * - 8
      - core_clk
-     - 595
-     - yes
+     - 608
+     - no
    * - 9
-     - core_clk
-     - 589
-     - yes
-   * - 10
      - core_clk
      - 591
      - yes
+   * - 10
+     - core_clk
+     - 577
+     - yes
    * - 11
      - core_clk
-     - 592
-     - no
+     - 599
+     - yes
    * - 12
      - core_clk
-     - 601
+     - 597
      - yes
    * - 13
      - core_clk
-     - 583
-     - yes
+     - 586
+     - no
    * - 14
      - core_clk
-     - 592
-     - no
+     - 585
+     - yes
    * - 15
      - reg_clk
      - 85
      - yes
 
 The chains hold 8,963 flops. The reset synchronizers are the only registers
-outside them. The lengths are from the scan shift simulation of run 14's
+outside them. The lengths are from the scan shift simulation of run 16's
 final database (``make scan-shift``), in which all 16 chains passed in
-1,803 cycles. The simulation takes every clock gate's functional enable as
+1,824 cycles. The ECO of release 1.3 puts each of its 68 new flops into the
+nearest core_clk chain, so its chains are longer than these. The simulation
+takes every clock gate's functional enable as
 low, so each register shifts only through its gate's test enable, and two
 planted faults (a gate's test enable and one scan input tied low) each fail
 it (``make scan-shift-faults``).
@@ -347,14 +360,38 @@ Power
 -----
 
 The block has one supply, VDD and VSS, which enters on the M8 and M9 straps
-given in the pin map. The block's IR analysis feeds each rail at M9 points
-on a modeled bump array of 50 um pitch for each rail: VDD at x = 25, 75,
-125, 175 and 225 um and VSS at x = 50, 100, 150 and 200 um, each at y = 25,
-75 and 125 um. The chip's grid must feed the block at least as densely. The
-static drop is limited to 3% of the supply on each rail (Plan, section Power
-grid), and the drop of the chip's grid above the block adds to it. Run 11
-dropped 8.58% on VSS and 6.30% on VDD at 76.3 mW, so the grid is being
-reworked, and the strap pins may change with it.
+given in the pin map. The block's IR analysis feeds each rail from a modeled
+bump array of 50 um pitch for each rail. A VDD bump is centred at x = 20.987
++ 50 k um (k = 0 to 4) and a VSS bump 25 um east of it, at x = 45.989 + 50 k
+um, in rows at y = 25.87, 75.87 and 125.87 um. Each bump is a 16 um pad over
+three M9 straps of its rail, fed at five points along each. The chip's grid
+must feed the block at least as densely. The static drop is limited to 3% of
+the supply on each rail (Plan, section Power grid), and the drop of the
+chip's grid above the block adds to it.
+
+The sign-off run of run 16 reads 77.9 mW on its workload (the bench's
+sustained run, 38.9 us) at TT, split as below. The static drop is 1.66% on
+VSS (11.6 mV, at clkbuf_macro_1 near the north-east corner) and 1.30% on VDD
+(9.1 mV, at the L1 tag macro of way 0 on the south edge).
+
+.. list-table:: power of run 16 as the sign-off run reports it
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - macros, their Liberty power with the specification's figures (1.5 mW
+       for each 256x128 and 64x256 macro, 0.5 mW for each smaller one)
+     - 64.17
+   * - clock tree and clock gates
+     - 8.61
+   * - registers
+     - 4.54
+   * - other logic
+     - 0.57
+   * - total
+     - 77.89
+   * - of which leakage
+     - 1.94
 
 Hand-off views
 --------------
@@ -363,7 +400,7 @@ Hand-off views
 database of a finished run, which ``HANDOFF_RESULTS`` may name, without
 starting the flow. A view taken from an earlier stage has a different clock
 latency, and a neighbour balanced to it would miss hold on the final block.
-On one thread the views and their check took 17 minutes for run 11.
+The views and their check took 14 minutes on two threads for release 1.2's database.
 
 .. list-table::
    :header-rows: 1
@@ -393,13 +430,49 @@ On one thread the views and their check took 17 minutes for run 11.
      - mrt.spef
      - the kit's extraction rules hold one corner, so one file serves SS,
        TT and FF
-   * - constraints
-     - mrt_func.sdc, mrt_shift.sdc
-     - one for each mode
+   * - constraints, functional mode
+     - mrt_func_SS.sdc, mrt_func_TT.sdc, mrt_func_FF.sdc
+     - plain SDC, one for each corner of the timing models
+   * - constraints, shift mode
+     - mrt_shift_SS.sdc, mrt_shift_FF.sdc
+     - plain SDC, one for each corner of the timing models
 
-The constraint views source /opt/signoff/sdc.tcl, which sets the port
-budgets from the block's mean clock arrival, so the receiving flow needs
-that file.
+The block's own constraints set each port budget through the sign-off
+command's SDC library, against the clock arrival of the register nearest the
+mean arrival (a reference pin), which a chip's flow cannot reproduce. The
+constraint views are plain SDC instead. Each is written by a tool run with
+only its corner loaded, from the block's constraints as sign-off reads them
+on the extracted database, and gives each port delay as a number. The timer
+counts a delay against a reference pin from that register's late clock
+arrival for a maximum delay and from its early arrival for a minimum delay,
+and the views use the same two arrivals, so that they time every port as
+the block's constraints do.
+
+.. list-table:: port delays of a constraint view, for a budget B and the reference register's late arrival L and early arrival E
+   :header-rows: 1
+
+   * - Block's constraint
+     - View
+   * - input delay, maximum / minimum
+     - B + L / B + E
+   * - output delay, maximum / minimum
+     - B - L / B - E
+
+The 5% derates on the clock path set L and E apart, about 19 ps either side
+of the mean at SS. A budget in the Plan counts from the mean itself, so an
+input's setup budget as the views give it is about 19 ps smaller at SS, and
+an output's about 19 ps larger. A view holds at its own corner only, because
+the tree's delay changes between corners by a ratio of its own (see Clocks).
+The chip's analysis at SS, TT or FF reads the view of that corner, and TT
+has a functional view only, like its timing model. Apart from the port
+delays, a view keeps the block's constraints as they are: the clocks and
+their uncertainty, the driving cells and loads, case analysis, derates and
+every exception, with the comments that give their reasons. It sets both
+clocks propagated, as the library does once the tree is built. Times are in
+ps and loads in fF. The first lines of a view name its mode and corner, the
+database it was written from (path and SHA-1), ``make handoff`` as its
+origin, and for each clock the mean arrival, the reference register and its
+late and early arrival.
 
 The timing models are written by write_timing_model with these conditions,
 which the level above must keep in mind.
@@ -423,15 +496,10 @@ which the level above must keep in mind.
   above must allow for the earliest path, which is 8.4 ps earlier at FF for
   the median output of run 11, up to 14.4 ps (fetch_req_id[2]), and 93.5 ps
   on req_ready.
-* The models carry no internal paths. Flat timing of a block inside a top
-  has read internal hold 4 to 6 ps worse on this platform than the block
-  alone (sign-off manual, closing), so the ECO stage repairs hold to 11 ps.
-  At FF every endpoint of run 14's fifth ECO has 8 ps or more but two data
-  pins of the merge macro u_merge.u_issued, wdata_in[22] at 4.55 ps and
-  wdata_in[54] at 5.68 ps, whose driving net the ECO's repair timed with
-  estimated rather than extracted wire (run records, run 14). The
-  top should therefore time the block flat at FF, with its parasitics, at
-  least once before sign-off.
+* The models carry no internal paths, so the hold margin inside the block
+  (see Clocks) is what a top that times the block flat relies on. The top
+  should still time the block flat at FF, with its parasitics, at least
+  once before sign-off.
 * The reset inputs get a setup arc to their clock, which is the recovery
   check of the reset synchronizer counted from the clock port (-245 ps for
   core_rst_n at SS). Inside the block they are bounded by a maximum delay
@@ -455,6 +523,19 @@ the abstract with the routed design: every signal pin's name, layer, edge
 and rectangle, the supply pins against the M8 and M9 straps, the size, and
 the obstruction layers.
 
+Each constraint view is checked against the block's constraints at its mode
+and corner (item handoff:sdc/MODE/CORNER, for example
+``handoff:sdc/func/SS``). The flat routed block is timed with its
+parasitics twice, in tool runs of their own with only that corner loaded:
+once with the block's constraints as sign-off reads them, and once with the
+view, read without the sign-off library. Each run lists the worst setup and
+hold slack of every input and output port's paths and the worst setup and
+hold slack of the whole block. Clock ports, ports held by case analysis and
+ports that reach no timing check are listed without figures. Every figure
+must agree within the tolerance below. A port or figure that only one run
+has, a line that cannot be read, and a line of the view that is not a plain
+SDC command each fail the item.
+
 .. list-table::
    :header-rows: 1
 
@@ -466,10 +547,14 @@ the obstruction layers.
      - 3 ps
    * - pins and straps of the abstract
      - exact, to the nanometre
+   * - port and block slack under a constraint view
+     - 0.01 ps
 
 The tolerance of setup and hold covers the rounding of the written model.
 That of the outputs allows for the model's simplification of the driver's
-load where the wire from the output buffer to the pin is short.
+load where the wire from the output buffer to the pin is short. A
+constraint view gives its port delays to 0.001 ps, which moves a slack by
+0.0005 ps at most.
 
 .. list-table:: check of the views of run 14 (ECO 5)
    :header-rows: 1
@@ -524,8 +609,11 @@ address the merge macros on the accepting edge.
 
 ``make handoff-faults`` shows the check failing on planted faults. A copy of
 the slow model with the setup arc of req_valid 20 ps later fails
-``handoff:model/SS/setup``, and a copy of the abstract with req_valid moved
-2.16 um along the west edge fails ``handoff:abstract/pins``.
+``handoff:model/SS/setup``, a copy of the abstract with req_valid moved
+2.16 um along the west edge fails ``handoff:abstract/pins``, and a copy of
+mrt_func_SS.sdc with the maximum input delay of req_valid 20 ps later fails
+``handoff:sdc/func/SS``. The changed view is timed again for its fault. A
+fault is planted only where its item passes on the views themselves.
 
 Estimated and unchecked
 -----------------------
@@ -535,9 +623,12 @@ Estimated and unchecked
 * The arcs are checked without derates and uncertainty, and at one output
   load. The tables at other loads and the transition tables are not
   compared with the flat block.
-* The check does not compare the GDS, the netlist, the parasitics or the
-  constraints with anything. They are taken from the final database as the
-  flow writes them.
+* The check does not compare the GDS, the netlist or the parasitics with
+  anything. They are taken from the final database as the flow writes them.
+* The constraint views are compared with the block's constraints at the
+  ports and in the block's worst setup and hold slack only. A view that
+  dropped an exception on internal paths alone, away from the worst path,
+  would pass.
 * The abstract has no antenna values. The top's router cannot see antenna
   ratios on nets that cross the block's edge.
 * The obstructions cover M1 to M7 over the whole die, so no wire of the
@@ -548,10 +639,10 @@ Estimated and unchecked
 Sign-off status
 ---------------
 
-Run 14's fifth ECO variant, the database of release 1.2, passes every check of
-the sign-off command in both modes and at SS, TT and FF: setup, hold, slew
-and capacitance, clock slew and port skew, the static IR drop, DRC, LVS as a
-connectivity trace, the RTL comparison and equivalence (figures in the
-README). The project's own clock-tree check passes at SS and FF. The drift
-from synthesis stays open, in the project's pending list and in the README,
-so the block is not signed off.
+Run 16's ECO variant passes every check of the sign-off command in both
+modes and at SS, TT and FF: setup, hold, slew and capacitance, clock slew
+and port skew, the static IR drop, DRC, LVS as a connectivity trace, the RTL
+comparison and equivalence (figures in the README and the run records). The
+project's own clock-tree check passes at SS and FF. The drift from synthesis
+stays open, in the project's pending list and in the README, so the block is
+not signed off. Release 1.3's ECO has not been judged yet.

@@ -1,5 +1,21 @@
+Releases
+========
+
+Release 1.3, in preparation
+---------------------------
+
+Release 1.3 is to be the first-reject capture (Interface, Reject capture)
+made as an ECO on run 16, the base of release 1.2's frozen RTL and
+constraints built again with the clock pin windows and the two-round ECO
+stage. Run 16's ECO variant passes every check of the sign-off command
+(runs/fixes_run16.rst). The change has been built into it through the first
+round of its ECO only (runs/first_reject_eco.rst); its second round, the
+sign-off run of signoff/mrt_first_reject.toml, the project's own checks on
+it and its hand-off views have not run, so release 1.3 is not made. Release
+1.2 below stays the current release.
+
 Release 1.2
-===========
+-----------
 
 Release 1.2 of the memory-region translator is the block as routed in run
 14 of the run records: the flow of commit 91679ac to GDS (the RTL with the
@@ -14,7 +30,7 @@ cause after three attempts. Release 1.2 replaces release 1.1, which was the
 third ECO of the same routed database.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +62,7 @@ the ECO variant of the routed database into build/handoff, and the Integration n
 they were checked.
 
 Passed in run 14, ECO 5
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Setup and hold in both modes at SS, TT and FF with extracted parasitics
 (setup +31.2 ps at SS, hold +4.6 ps at FF), slew and capacitance, clock
@@ -67,7 +83,7 @@ and clock-to-output arc (largest differences 0.00, 0.00 and 1.05 ps) and in
 every pin of the abstract, and both planted faults fail their check.
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +110,7 @@ hold at FF, under the 6 ps that flat timing at a top can take away
 delay must meet it at SS and at FF separately (Integration notes, Clocks).
 
 Runs of the release
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/mrt.toml --record`` ran on ECO 5 in the working copy
 of commit 755be43, on eight threads, and ended in SIGNOFF PASS with 28

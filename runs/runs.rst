@@ -319,6 +319,37 @@ the measurement.
      - \-
      - 2,090 SLVT cells after every move
      - :doc:`synthesis_margin_run15`
+   * - 16
+     - 0c5fc94 (clock pin windows), from the floorplan on run 14's
+       synthesized netlist
+     - GDS of the base
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router violations after 7 iterations
+     - \-
+     - :doc:`fixes_run16`
+   * - 16, ECO first try
+     - extraction read again after setup repair only (not committed)
+     - ECO variant, sign-off run
+     - +29.8 (extracted)
+     - 0 (extracted)
+     - +1.7 (extracted), goal of 6 ps failed
+     - \-
+     - 0 router violations, DRC pass
+     - 7,796 final
+     - :doc:`fixes_run16`
+   * - 16, ECO
+     - 700091d (hold floor on extracted wires, two rounds)
+     - ECO variant, sign-off run, record renewed
+     - +25.3 (extracted)
+     - 0 (extracted)
+     - +10.4 (extracted)
+     - 3 overflows on M3 in round 1's incremental global route
+     - 0 router violations, DRC pass
+     - 7,798 final
+     - :doc:`fixes_run16`
 
 Changes tried on a few stages without a full run are recorded apart:
 :doc:`register_names`.

@@ -7,7 +7,7 @@ mrt,bench_merges_per_kcycle,1000
 mrt,cell_area_um2,7818.6
 mrt,core_area_um2,35871.4
 mrt,die_area_um2,36717.1
-mrt,excepted_endpoints,21816
+mrt,excepted_endpoints,21808
 mrt,exceptions,19
 mrt,hold_slack_ns,0.004551
 mrt,max_delays_ns,15.909
