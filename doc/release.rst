@@ -9,7 +9,8 @@ made as an ECO on run 16, the base of release 1.2's frozen RTL and
 constraints built again with the clock pin windows and the two-round ECO
 stage. Run 16's ECO variant passes every check of the sign-off command
 (runs/fixes_run16.rst). The change has been built into it through the first
-round of its ECO only (runs/first_reject_eco.rst); its second round, the
+round of its ECO only (runs/first_reject_eco.rst), whose database passes
+equiv and misses two of the ECO's goals; its second round, the
 sign-off run of signoff/mrt_first_reject.toml, the project's own checks on
 it and its hand-off views have not run, so release 1.3 is not made. Release
 1.2 below stays the current release.

@@ -47,7 +47,35 @@ nearest ungated leaf. The new flops join core_clk chains 1, 2, 5 and 8
 next to the flops nearest them. The 685 cells removed are the part of the
 old read multiplexer of reply_data that nothing else reads.
 
-ROUND_STATUS
+The first round routed with 0 violations in detailed routing. Its database
+(eco_round1.odb, before the second round) was judged with ``signoff run``
+on a copy of signoff/mrt_first_reject.toml that names it, with ``--only
+equiv,frozen``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   FAIL  frozen       2 of 4 items passed
+         fail placement: 686 changes: _46917_ (removed), _46919_ (removed), ... and 681 more
+         fail clock_tree: 70 changes: eco_reject_gate_0 (added), eco_reject_gate_1 (added), ... and 65 more
+   figures: cells_added 1011, cells_removed 685, cells_resized 4, cells_moved 1, nets_rerouted 6875
+
+equiv proves every register of the ECO's netlist against the resynthesized
+netlist of the patched RTL, so the cones were built in correctly. Pins and
+outline are unchanged. The placement and clock-tree changes are the removed
+gates and the added registers and gates that the frozen table's exceptions
+are to list, and one more: the repair resized _46977_ from NOR2x1 (LVT) to
+NOR2x2 (RVT), and the legalization that follows moved it 0.216 um, because
+the ECO stage locks only the start cells that keep their size. That breaks
+the goal of no start cell moved. The round also added 1,011 cells, fillers
+aside, against the estimate of 1,000. By their names in the final database
+they are the change's 852 (782 gates, 68 flops, 2 clock gates), 82 hold
+buffers (hold*), 58 buffers in front of endpoints under 8 ps (eco_hold_*,
+most of them scan inputs of the new flops, on wires still estimated), 10
+slew buffers (load_slew*, eco_slew_*), 6 rebuffer*, 2 wire* and 1 clone*
+cell of the repair. Both goals stay open, and the next step is to
+keep a resized start cell at its origin and to count the ECO's own buffers
+into the estimate.
 
 Not run yet
 -----------

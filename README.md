@@ -25,9 +25,11 @@ was not run on this commit.
 
 The block is not signed off. The stage margin of synthesis stays open, in `signoff/pending` with its figure and
 cause after three attempts, and release 1.3's functional change (first-reject capture, made as an ECO in
-eco/first_reject) has been built into run 16 only through the first round of its ECO: its second round, its
-sign-off configuration (signoff/mrt_first_reject.toml), its own checks and its hand-off views have not run yet
-(runs/first_reject_eco.rst).
+eco/first_reject) has been built into run 16 only through the first round of its ECO. That round's database
+passes sign-off's equiv against the resynthesized patched RTL, but misses two of the ECO's goals (1,011 cells
+added against the estimate of 1,000, and one start cell moved 0.216 um by a resize), and its frozen exceptions
+are not listed yet. Its second round, the whole sign-off run of signoff/mrt_first_reject.toml, its own checks
+and its hand-off views have not run (runs/first_reject_eco.rst).
 
 | Target | Specification | Release 1.2 (run 14, ECO 5) | Run 16 (ECO variant) | Status on run 16 |
 |---|---|---|---|---|
