@@ -60,6 +60,8 @@ equiv,frozen``:
          fail clock_tree: 70 changes: eco_reject_gate_0 (added), eco_reject_gate_1 (added), ... and 65 more
    figures: cells_added 1011, cells_removed 685, cells_resized 4, cells_moved 1, nets_rerouted 6875
 
+A scan shift simulation of the same database (scripts/scan_shift.sh) passed
+on all 16 chains, with chains 1, 2, 5 and 8 at 594, 615, 617 and 625 flops.
 equiv proves every register of the ECO's netlist against the resynthesized
 netlist of the patched RTL, so the cones were built in correctly. Pins and
 outline are unchanged. The placement and clock-tree changes are the removed
@@ -90,5 +92,8 @@ Not run yet
   scan shift through every chain with the planted faults, four-state run
   on the patched RTL, the layout picture with the change's cells marked)
   and the hand-off views of the ECO's database.
+* read_extraction keeps the extraction of nets that the change deleted, so
+  the timer warns about some 2,000 pins it cannot find. The warnings are
+  harmless but hide others.
 * The frozen table's exceptions are not yet listed by name: the removed
   gates and the added registers come from this run's lists.
