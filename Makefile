@@ -11,7 +11,6 @@ export TMPDIR := /tmp
 all: ci
 
 include $(sort $(wildcard mk/*.mk))
-include eco/first_reject/eco.mk
 
 lock:
 	$(SIGNOFF) lock

@@ -169,15 +169,12 @@ route-picture: final
 	$(PYTHON_EXE) flow/scripts/picture.py $(dir $(FLOW_REPORTS))$(notdir $(FINAL_RESULTS))/6_final_boxes.txt \
 	  $(dir $(FLOW_REPORTS))$(notdir $(FINAL_RESULTS))/6_final.png
 
-# The base's routed design and then the release's ECO through every check of both modes, each followed by the
-# own checks, and the hand-off views of the release
-signoff: final first-reject
+# The routed design's ECO variant through every check of both modes, the own checks and the hand-off views
+signoff: final
 	status=0; \
 	taskset -c $(FLOW_CPUS) signoff run $(FLOW_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
 	$(MAKE) --no-print-directory -k clock-check cell-check scan-shift scan-shift-faults xcheck measure route-picture || status=1; \
-	taskset -c $(FLOW_CPUS) signoff run $(FIRST_REJECT_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
-	$(MAKE) --no-print-directory first-reject-checks || status=1; \
-	$(MAKE) --no-print-directory handoff HANDOFF_RESULTS=$(FIRST_REJECT_RESULTS) || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # The last violations of the routed database are repaired as a variant of their own, whose final report
