@@ -10,12 +10,13 @@ export TMPDIR := /tmp
 
 all: ci
 
-include $(sort $(wildcard mk/*.mk))
+include mk/source.mk
+include $(filter-out mk/source.mk,$(sort $(wildcard mk/*.mk)))
 
 lock:
 	$(SIGNOFF) lock
 
-signoff-ci:
+signoff-ci: source
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
 ci: signoff-ci xcheck ci-flow early floorplan-check scan-shift-placed

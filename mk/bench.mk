@@ -1,9 +1,9 @@
 .PHONY: bench xcheck
 
 # the bench as sign-off runs it: every run of design.json on the RTL
-bench:
+bench: source
 	$(SIGNOFF) run $(CONFIG) --only design,bench --out $(BUILD)/signoff/bench
 
 # four-state run: no control output unknown after reset
-xcheck:
-	scripts/xcheck.sh rtl $(BUILD)/xcheck
+xcheck: source
+	scripts/xcheck.sh $(SOURCE)/rtl $(BUILD)/xcheck

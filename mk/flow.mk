@@ -9,7 +9,7 @@ PYTHON_EXE ?= python3
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/mrt/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/mrt/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/mrt/base
-MRT_RTL ?= $(sort $(wildcard rtl/*.sv))
+MRT_RTL ?= $(SOURCE_RTL)
 
 # technology set-up, written from the installed platform
 FLOW_TECHNOLOGY = $(FLOW_WORK)/technology.mk
@@ -48,6 +48,7 @@ endef
 $(eval $(call stage_hash,place,$(PLACE_INPUTS)))
 $(eval $(call stage_hash,cts,$(CTS_INPUTS)))
 $(eval $(call stage_hash,route,$(ROUTE_INPUTS)))
+$(FLOW_WORK)/place.hash: $(SOURCE_STAMP)
 
 .PHONY: FORCE
 FORCE:

@@ -1,5 +1,6 @@
 include = ["signoff/mrt.limits.toml", "signoff/mrt_setup.toml"]
-design = "design.json"
+# the frozen RTL and bench with the changes since the freeze (mk/source.mk)
+design = "build/source/design.json"
 
 # the database that make signoff ends with (flow/ and mk/flow.mk, FINAL_RESULTS): the ECO variant of the routed run
 [files]
