@@ -19,7 +19,7 @@ lock:
 signoff-ci: source
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
-ci: signoff-ci xcheck ci-flow early floorplan-check scan-shift-placed
+ci: signoff-ci xcheck reset-check ci-flow early floorplan-check scan-shift-placed
 
 # the placed database's chains, until CI reaches the final one
 scan-shift-placed: place

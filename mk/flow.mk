@@ -174,7 +174,7 @@ route-picture: final
 signoff: final
 	status=0; \
 	taskset -c $(FLOW_CPUS) signoff run $(FLOW_SIGNOFF) -j $(FLOW_THREADS) || status=1; \
-	$(MAKE) --no-print-directory -k clock-check cell-check scan-shift scan-shift-faults xcheck measure route-picture || status=1; \
+	$(MAKE) --no-print-directory -k clock-check cell-check scan-shift scan-shift-faults xcheck reset-check measure route-picture || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
