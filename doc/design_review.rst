@@ -230,7 +230,10 @@ Testbench runs are named by their plusargs. The Murphi models are run by
        fetched again (15 refetches in 600 stalled cycles). This holds for the
        frozen RTL too.
      - moderate
-     - The Interface document states the exception and that every request
+     - The Interface document states the exception (two replays reserving
+       both L1 ways of a set, stalled or not, with a replaced line fetched
+       again up to once every four cycles), that the 200-cycle bound counts
+       from the last response accepted for the line, and that every request
        still completes with the right frames. Keeping the promise would need
        storage for woken lines beyond the two L2 ways, which the function
        does not need.

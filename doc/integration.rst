@@ -209,8 +209,9 @@ STATUS.stale_fetch and STATUS.stale_completion. It cannot recognize one that
 meets a reused ID or tag. Requests open at a core reset get no completion.
 
 reg_rst_n may be asserted alone. It returns the register port to idle and
-changes no core-domain register. The port answers again from the fourth
-reg_clk edge after reg_rst_n rises.
+changes no core-domain register. csr_req must be low while reg_rst_n is low,
+so the register host is reset with the port. The port answers again from the
+fifth reg_clk edge after reg_rst_n rises.
 
 test_mode must be 0 in functional use, because it holds the reset
 synchronizers' outputs inactive (Plan, section Clocks, resets and modes).

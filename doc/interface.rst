@@ -239,8 +239,8 @@ Translation
 Page index ``i`` of the region covers the virtual bytes from
 ``((base >> s) + i) << s`` to the end of that page. The page list is an
 array of 64-bit page entries in host memory, entry ``i`` at byte address
-``root + 8 i``. The block fetches it in lines of four entries, 32 bytes,
-line ``n = i >> 2`` at ``root + 32 n``.
+``(root + 8 i) mod 2^52``. The block fetches it in lines of four entries,
+32 bytes, line ``n = i >> 2`` at ``(root + 32 n) mod 2^52``.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +276,9 @@ Page-list fetches
 
 A line missing from both caches is fetched with one fetch request. The block
 has ``MISS_ENTRIES`` fetch identifiers (16, identifiers 0 to 15), and no two
-fetches in flight share an identifier or a line. Responses may return in any
+fetches in flight share an identifier or a line. A line is a cache line of
+one region (handle index and line number), so two regions that share a page
+list can have fetches of one host address in flight together. Responses may return in any
 order and with any delay, from the edge on which the fetch request is
 transferred onwards. A response accepted on that same edge answers that
 fetch. A request waits only on the fetches of its own lines.
@@ -285,17 +287,19 @@ has no fetch in flight leaves within 100 cycles of the edge on which the
 request enters the translation path, whatever other fetches are in flight.
 A request enters it on acceptance unless every miss entry is held or may be
 claimed by requests ahead of it, in which case it waits in front of the
-splitter until an entry is freed. Once the response for its line has
-been accepted, the request is completed within 200 cycles, provided
-seg_ready and cpl_ready are high and the DMA engine answers at once. That
-line is not fetched again before the requests that waited on it have read
-it, even while the translation path is stalled, with one exception. L1 and L2
-are both 2-way and the L1 set is the low six bits of the L2 set, so while the
-translation path is stalled with two replays reserving both L1 ways of a set,
-at most two further fetched lines of the matching L2 sets can be kept. A third
-such line replaces one of them in L2, and the line replaced is fetched again
-when its requests look it up. Every request still completes with the right
-frames once the stall ends, and only host bandwidth is lost. The block holds fetch_rsp_ready high outside reset
+splitter until an entry is freed. The request is completed within 200
+cycles of the last response accepted for its line, provided seg_ready and
+cpl_ready are high and the DMA engine answers at once. A line is not
+fetched again before the requests that waited on it have read it, with one
+exception. L1 and L2 are both 2-way and the L1 set is the low six bits of
+the L2 set, so while two replays reserve both L1 ways of a set, at most two
+further fetched lines of the matching L2 sets can be kept. This happens with
+nothing stalled too, because a replay reads L1 about ten cycles after its
+response while further lines of the set can arrive every four cycles. A
+third such line replaces one of them in L2, and the line replaced is fetched
+again when its requests look it up. While the reservation lasts this repeats,
+up to one fetch every four cycles. Every request still completes with the
+right frames, and only host bandwidth is lost. The block holds fetch_rsp_ready high outside reset
 except in the cycle after each accepted response and, when the response's
 line is written into the caches, in the two cycles after that (at most three
 cycles per response).
@@ -370,11 +374,11 @@ csr_ack when the access is done, with csr_rdata valid on a read. The host
 then lowers csr_req, and the block lowers csr_ack. The next access starts
 after csr_ack is low. csr_rdata is 0 outside a read's acknowledge.
 
-Registers in the core domain (every register but ID and RESET_STATE) are
-reached through a synchronized crossing. An access to them takes about 3
-reg_clk cycles and 4 core_clk cycles each way, and is not acknowledged while
-the core domain is in reset. ID and RESET_STATE answer in the next reg_clk
-cycle. Unmapped addresses, COMMAND and the unused bits of every register read as 0,
+Registers in the core domain (every address but those of ID and
+RESET_STATE, unmapped ones included) are reached through a synchronized
+crossing. csr_ack rises within five reg_clk cycles of csr_req rising, and
+not while the core domain is in reset. ID and RESET_STATE answer in the next
+reg_clk cycle. Unmapped addresses, COMMAND and the unused bits of every register read as 0,
 and unmapped addresses ignore writes. Counters are 32 bits and wrap.
 
 .. list-table::
@@ -395,7 +399,9 @@ and unmapped addresses ignore writes. Counters are 32 bits and wrap.
    * - 0x0010
      - RIGHTS_MASK
      - RW
-     - bits 3:0: rights that every request needs, reset 0
+     - bits 3:0: rights that every request needs, reset 0. A request that has
+       sent no segment and no completion when it is written may be checked
+       against either value
    * - 0x0014
      - STATUS
      - RO, W1C
@@ -406,7 +412,8 @@ and unmapped addresses ignore writes. Counters are 32 bits and wrap.
    * - 0x0020
      - COMMAND
      - WO
-     - bits 7:0 index, bits 9:8 operation: 1 write, 2 invalidate, 3 read
+     - bits 7:0 index, bits 9:8 operation: 0 starts nothing, 1 write, 2
+       invalidate, 3 read
    * - 0x0040 to 0x005C
      - STAGING0 to STAGING7
      - RW
@@ -418,11 +425,11 @@ and unmapped addresses ignore writes. Counters are 32 bits and wrap.
    * - 0x0084
      - COUNT_SEGMENTS
      - RO
-     - segments sent
+     - segments transferred
    * - 0x0088
      - COUNT_COMPLETIONS
      - RO
-     - completions sent
+     - completions transferred
    * - 0x008C
      - COUNT_L1_HITS
      - RO
@@ -442,7 +449,7 @@ and unmapped addresses ignore writes. Counters are 32 bits and wrap.
    * - 0x009C
      - COUNT_FETCHES
      - RO
-     - fetch requests sent
+     - fetch requests transferred
    * - 0x00A0
      - COUNT_REJECT_INVALID
      - RO
@@ -474,6 +481,10 @@ and unmapped addresses ignore writes. Counters are 32 bits and wrap.
        descriptor not valid, 2 key mismatch, 3 rights, 4 bounds or page
        limit), bit 31 valid
 
+COUNT_L1_HITS and COUNT_L1_MISSES count a replay's lookups too, but not the
+lookups squashed behind a miss of the same request. A reject or a page fault
+is counted no later than the edge on which the request's completion is sent.
+
 Commands
 ~~~~~~~~
 
@@ -499,10 +510,11 @@ descriptor is still outstanding at the DMA engine when command_busy falls.
 It then changes the descriptor, clears both page-list caches, and releases
 the held requests, which see the new descriptor. A request on ``index``
 accepted during the drain is held at the input register and blocks the
-requests behind it. A request on ``index`` that has left the input register
-when the command is latched is translated with the old descriptor. Which of
-the two a request accepted in the same few cycles as the command write gets
-is free.
+requests behind it, and one more request is accepted behind it before
+req_ready falls. A request on ``index`` that has left the input register
+when the command is latched is translated with the old descriptor. Either is
+free for a request that has sent no segment and no completion before the
+write's csr_req rises.
 
 The drain waits on the DMA engine and the host interface, without bound.
 The register handshake itself never waits for it.
@@ -582,7 +594,7 @@ the reset pipelines in every unit, and the return of both halves of the
 register handshake to idle.
 
 A core reset (core_rst_n low) returns the core domain to its reset state.
-Every descriptor becomes invalid, both caches are cleared, every tag is
+Every descriptor becomes invalid and keeps its other bits, both caches are cleared, every tag is
 closed, every miss entry is freed, the counters, RIGHTS_MASK, STATUS,
 STAGING, ERROR_HANDLE and ERROR_INFO are cleared, the reject capture is
 armed, and a running command is abandoned. The core domain
@@ -591,7 +603,9 @@ reset passes the synchronizer and each unit's reset pipeline, and a transfer
 on those edges may be lost. While the core domain is in reset, req_ready,
 pcpl_ready and fetch_rsp_ready are low, seg_valid, cpl_valid and
 fetch_req_valid are low, and core-domain register accesses are not
-acknowledged. RESET_STATE bit 0 reads 1 from about two
+acknowledged. The ports take transfers again from the sixth core_clk edge
+after core_rst_n rises, with req_ready, pcpl_ready and fetch_rsp_ready
+high. RESET_STATE bit 0 reads 1 from about two
 reg_clk cycles after core_rst_n falls to about two after the core domain
 leaves reset. A register access waiting on the core domain when it resets
 is carried out once after the reset ends, on the reset state, and then
@@ -599,11 +613,13 @@ acknowledged. An access acknowledged within four reg_clk cycles after
 core_rst_n falls may have been carried out before the reset instead.
 
 A register reset (reg_rst_n low) returns the register port to idle and
-holds csr_ack low. It changes no core-domain register. An access in flight
-when the register reset starts is carried out once or not at all. The port
-answers again from the fourth reg_clk edge after reg_rst_n rises, because
-the release passes the reset synchronizer and the port's reset pipeline. An
-access started earlier waits until then and completes normally.
+changes no core-domain register. The register host must be reset with the
+port, so csr_req must be low while reg_rst_n is low. The port enters reset on
+the third reg_clk edge after reg_rst_n falls, and csr_ack is low from that
+edge until the reset ends. An access in flight when the register reset
+starts is carried out once or not at all. The port answers again from the
+fifth reg_clk edge after reg_rst_n rises, because the release passes the
+reset synchronizer and the port's two-stage reset pipeline.
 
 Both resets together return the whole block to its reset state.
 

@@ -74,8 +74,12 @@ corner.
 Both reset inputs are active low. Each is asserted asynchronously and
 released on its own clock by a reset synchronizer (mrt_reset_sync). ASAP7 has
 no scan flop with an asynchronous reset, so every other register is reset
-synchronously. Each core_clk unit passes the synchronized reset through a
-two-stage pipeline of its own, so every unit leaves reset on the same edge.
+synchronously. Each unit, the register port included, passes the
+synchronized reset through a two-stage pipeline of its own on its clock, so
+that every unit leaves reset on the same edge. A synchronizer's output
+changes between edges and reaches only the first stage of these pipelines,
+because a register that read it directly could enter reset on an edge on
+which its neighbours do not.
 The reset synchronizers are the only unscanned registers, and test_mode holds
 their outputs inactive. The effect of each reset, alone and together, and the
 minimum reset length are specified in the Interface document (section
@@ -320,7 +324,12 @@ way that holds a line that a waiting replay has still to read. If both ways
 of the set are held, a fetched line is written to L2 only and its entries
 look it up again, and a line coming from L2 waits. This protects the replay
 without stalling fetch_rsp_ready for longer than the three cycles of a fill,
-even while the segment port is stalled. A replayed request that misses
+even while the segment port is stalled. Two replays can hold both ways of a
+set with nothing stalled, because a replay reads L1 about ten cycles after
+its response while lines of the set can arrive every four cycles. A line
+written to L2 only can then be replaced there by a later line of the set
+before its entries have read it, and is fetched again, repeatedly while both
+ways stay held, up to one fetch every four cycles. A replayed request that misses
 again keeps its entry. If a fill of the same line lands between an entry's
 L2 read and its decision, the entry repeats the lookup, because it would
 otherwise wait on a fetch that was never sent. A fetch response whose ID has no fetch in flight is
@@ -492,6 +501,12 @@ A descriptor write or invalidate on index i runs in this order:
    decided.
 #. The descriptor is written or invalidated, both caches are flash
    invalidated, the held requests are released and command_busy falls.
+
+A command takes the descriptor macros on the first edge on which it is offered,
+whatever the request pipeline does. A request stalled in the lookup stage
+keeps its descriptor only in the macro outputs, so after a command the
+lookup stage reads its own index again on the next edge and does not move
+on that edge.
 
 Waiting on every open tag, and not only on the requests of index i inside
 the block, ensures that the DMA engine holds no physical address of the old
