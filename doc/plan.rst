@@ -1752,14 +1752,12 @@ One change was made to the clock plan after the freeze.
        skew at the slow corner, against 350 ps and 80 ps.
      - Clock tree
 
-Changes made as an ECO
-----------------------
+Changes after release 1.2
+-------------------------
 
-Once the design is frozen, a functional change is made as an ECO on the
-routed database of the release before it. Its RTL and bench changes are
-patches under eco/, which make applies to a copy of the frozen files, and
-the patched RTL is synthesized on its own so that the fan-in cones of its
-new and changed registers can be built into the routed database.
+The RTL and bench stay as they were frozen. Later changes are patches under
+eco/release_1_3, which make applies to a copy of the frozen files, and the
+flow builds the block from that copy, from synthesis on.
 
 .. list-table::
    :header-rows: 1
@@ -1780,6 +1778,18 @@ new and changed registers can be built into the routed database.
        reject counted on the clearing edge is kept. 68 flops in all. The
        read data register reply_data is the only existing register whose
        next state changes.
+   * - 1.3
+     - A descriptor command takes the descriptor macros at once, whatever
+       the request pipeline does (Register port and commands).
+     - mrt_desc: one flop (reread) and the macro address select. The
+       compare stage's valid follows the lookup stage's move.
+   * - 1.3
+     - The register port and the request input take the reset only through
+       a reset pipeline of their own, so that each enters reset on one edge
+       (Clocks, resets and modes).
+     - mrt_csr_port: a two-stage reset pipeline on reg_clk for csr_ack,
+       csr_rdata, request_level and the start of a crossing. mrt_req_in:
+       req_ready is the ready register alone.
 
 Every check of a request is decided at the compare stage of mrt_desc, so at
 most one reject is counted on an edge, in the order of acceptance. The
