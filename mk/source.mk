@@ -10,8 +10,8 @@ SOURCE_RTL = $(addprefix $(SOURCE)/,$(sort $(wildcard rtl/*.sv)))
 
 $(SOURCE)/source.hash: FORCE
 	mkdir -p $(dir $@)
-	cat $(sort $(wildcard rtl/* tb/* tb/macros/*)) design.json $(SOURCE_PATCHES) | sha1sum | cmp -s - $@ || \
-	  cat $(sort $(wildcard rtl/* tb/* tb/macros/*)) design.json $(SOURCE_PATCHES) | sha1sum > $@
+	cat $(sort $(filter-out tb/macros,$(wildcard rtl/* tb/* tb/macros/*))) design.json $(SOURCE_PATCHES) | sha1sum | cmp -s - $@ || \
+	  cat $(sort $(filter-out tb/macros,$(wildcard rtl/* tb/* tb/macros/*))) design.json $(SOURCE_PATCHES) | sha1sum > $@
 
 $(SOURCE_STAMP): $(SOURCE)/source.hash
 	rm -rf $(SOURCE)/patched

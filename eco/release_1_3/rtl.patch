@@ -1,8 +1,7 @@
-diff --git a/rtl/mrt.sv b/rtl/mrt.sv
-index 0149819..e37c9f1 100644
---- a/rtl/mrt.sv
-+++ b/rtl/mrt.sv
-@@ -79,6 +79,7 @@ module mrt #(
+diff -ru a/rtl/mrt.sv b/rtl/mrt.sv
+--- a/rtl/mrt.sv	2026-12-26 13:13:37.214843609 +0000
++++ b/rtl/mrt.sv	2026-12-26 13:13:37.219262248 +0000
+@@ -79,6 +79,7 @@
    logic         checked_ready;
    logic [7:0]   checked_tag;
    logic [7:0]   checked_index;
@@ -10,7 +9,7 @@ index 0149819..e37c9f1 100644
    logic [26:0]  checked_page;
    logic [20:0]  checked_offset;
    logic [31:0]  checked_length;
-@@ -182,6 +183,7 @@ module mrt #(
+@@ -182,6 +183,7 @@
      .checked_ready          (checked_ready),
      .checked_tag            (checked_tag),
      .checked_index          (checked_index),
@@ -18,7 +17,7 @@ index 0149819..e37c9f1 100644
      .checked_page           (checked_page),
      .checked_offset         (checked_offset),
      .checked_length         (checked_length),
-@@ -242,6 +244,9 @@ module mrt #(
+@@ -242,6 +244,9 @@
      .command_read_valid_bit (command_read_valid_bit),
      .flush                  (flush),
      .tag_open               (tag_open),
@@ -28,11 +27,10 @@ index 0149819..e37c9f1 100644
      .event_request          (event_request),
      .event_reject_invalid   (event_reject_invalid),
      .event_reject_key       (event_reject_key),
-diff --git a/rtl/mrt_csr.sv b/rtl/mrt_csr.sv
-index dcf0f7f..4ecd011 100644
---- a/rtl/mrt_csr.sv
-+++ b/rtl/mrt_csr.sv
-@@ -28,6 +28,10 @@ module mrt_csr (
+diff -ru a/rtl/mrt_csr.sv b/rtl/mrt_csr.sv
+--- a/rtl/mrt_csr.sv	2026-12-26 13:13:37.214999271 +0000
++++ b/rtl/mrt_csr.sv	2026-12-26 13:13:37.219375460 +0000
+@@ -28,6 +28,10 @@
  
    input  logic [255:0] tag_open,
  
@@ -43,7 +41,7 @@ index dcf0f7f..4ecd011 100644
    input  logic         event_request,
    input  logic         event_reject_invalid,
    input  logic         event_reject_key,
-@@ -94,6 +98,9 @@ module mrt_csr (
+@@ -94,6 +98,9 @@
      .command_read_valid_bit (command_read_valid_bit),
      .flush                  (flush),
      .tag_open               (tag_open),
@@ -53,11 +51,10 @@ index dcf0f7f..4ecd011 100644
      .event_request          (event_request),
      .event_reject_invalid   (event_reject_invalid),
      .event_reject_key       (event_reject_key),
-diff --git a/rtl/mrt_csr_core.sv b/rtl/mrt_csr_core.sv
-index afc4c8e..6183718 100644
---- a/rtl/mrt_csr_core.sv
-+++ b/rtl/mrt_csr_core.sv
-@@ -27,6 +27,10 @@ module mrt_csr_core (
+diff -ru a/rtl/mrt_csr_core.sv b/rtl/mrt_csr_core.sv
+--- a/rtl/mrt_csr_core.sv	2026-12-26 13:13:37.215147709 +0000
++++ b/rtl/mrt_csr_core.sv	2026-12-26 13:13:37.219523728 +0000
+@@ -27,6 +27,10 @@
  
    input  logic [255:0] tag_open,
  
@@ -68,7 +65,7 @@ index afc4c8e..6183718 100644
    input  logic         event_request,
    input  logic         event_reject_invalid,
    input  logic         event_reject_key,
-@@ -58,6 +62,8 @@ module mrt_csr_core (
+@@ -58,6 +62,8 @@
    logic                select_command;
    logic                select_staging;
    logic                select_counter;
@@ -77,7 +74,7 @@ index afc4c8e..6183718 100644
    logic [31:0]         read_value;
  
    logic [COUNTERS-1:0] counted;
-@@ -74,6 +80,17 @@ module mrt_csr_core (
+@@ -74,6 +80,17 @@
    logic                command_overrun;
    logic                command_read_done;
  
@@ -95,7 +92,7 @@ index afc4c8e..6183718 100644
    // reset pipeline
    always_ff @(posedge clk) begin
      reset_delay <= {reset_delay[0], reset_n};
-@@ -110,6 +127,8 @@ module mrt_csr_core (
+@@ -110,6 +127,8 @@
    assign select_command = request_word == 14'h0008;
    assign select_staging = request_word[13:3] == 11'h002;
    assign select_counter = request_word[13:4] == 10'h002 && request_word[3:0] < 4'(COUNTERS);
@@ -104,7 +101,7 @@ index afc4c8e..6183718 100644
  
    always_comb begin
      read_value = '0;
-@@ -117,7 +136,7 @@ module mrt_csr_core (
+@@ -117,7 +136,7 @@
        read_value = {28'd0, rights_mask};
      end
      if (select_status) begin
@@ -113,7 +110,7 @@ index afc4c8e..6183718 100644
      end
      if (select_staging) begin
        read_value = staging[request_word[2:0]];
-@@ -125,6 +144,12 @@ module mrt_csr_core (
+@@ -125,6 +144,12 @@
      if (select_counter) begin
        read_value = counter[request_word[3:0]];
      end
@@ -126,7 +123,7 @@ index afc4c8e..6183718 100644
    end
  
    // read data held for the port until the next access
-@@ -174,6 +199,36 @@ module mrt_csr_core (
+@@ -174,6 +199,36 @@
      end
    end
  
@@ -163,11 +160,10 @@ index afc4c8e..6183718 100644
    // commands
    // a write of operation 0 starts nothing
    assign command_start   = access_write && select_command && !command_busy && request_data[9:8] != 2'd0;
-diff --git a/rtl/mrt_csr_port.sv b/rtl/mrt_csr_port.sv
-index 77aa793..f699928 100644
---- a/rtl/mrt_csr_port.sv
-+++ b/rtl/mrt_csr_port.sv
-@@ -23,10 +23,20 @@ module mrt_csr_port (
+diff -ru a/rtl/mrt_csr_port.sv b/rtl/mrt_csr_port.sv
+--- a/rtl/mrt_csr_port.sv	2026-12-26 13:13:37.215206159 +0000
++++ b/rtl/mrt_csr_port.sv	2026-12-26 13:13:37.219582919 +0000
+@@ -23,10 +23,20 @@
  
    localparam logic [31:0] IDENTITY = 32'h4D52_5401;
  
@@ -192,7 +188,7 @@ index 77aa793..f699928 100644
  
    // neither synchronizer is reset, so after a port reset both show the core domain's real state
    mrt_sync u_reply_sync (
-@@ -47,11 +57,11 @@ module mrt_csr_port (
+@@ -47,11 +57,11 @@
    assign local_access = csr_addr[15:3] == '0;
  
    // a crossing starts only once the core domain has dropped the reply of the previous one
@@ -206,11 +202,10 @@ index 77aa793..f699928 100644
        csr_ack       <= 1'b0;
        csr_rdata     <= '0;
        request_level <= 1'b0;
-diff --git a/rtl/mrt_desc.sv b/rtl/mrt_desc.sv
-index ffe6f3f..e186a02 100644
---- a/rtl/mrt_desc.sv
-+++ b/rtl/mrt_desc.sv
-@@ -24,6 +24,7 @@ module mrt_desc (
+diff -ru a/rtl/mrt_desc.sv b/rtl/mrt_desc.sv
+--- a/rtl/mrt_desc.sv	2026-12-26 13:13:37.215258227 +0000
++++ b/rtl/mrt_desc.sv	2026-12-26 13:13:37.219628826 +0000
+@@ -24,6 +24,7 @@
    input  logic         checked_ready,
    output logic [7:0]   checked_tag,
    output logic [7:0]   checked_index,
@@ -218,7 +213,7 @@ index ffe6f3f..e186a02 100644
    output logic [26:0]  checked_page,
    output logic [20:0]  checked_offset,
    output logic [31:0]  checked_length,
-@@ -56,6 +57,7 @@ module mrt_desc (
+@@ -56,6 +57,7 @@
    logic         lookup_move;
    logic         request_move;
    logic         command_take;
@@ -226,7 +221,7 @@ index ffe6f3f..e186a02 100644
  
    logic         ram_enable;
    logic         ram_write;
-@@ -83,6 +85,7 @@ module mrt_desc (
+@@ -83,6 +85,7 @@
  
    logic         compare_valid;
    logic [7:0]   compare_index;
@@ -234,7 +229,7 @@ index ffe6f3f..e186a02 100644
    logic [63:0]  compare_va;
    logic [64:0]  compare_end;
    logic [31:0]  compare_length;
-@@ -115,22 +118,38 @@ module mrt_desc (
+@@ -115,22 +118,38 @@
    // stage flow
    assign output_free = !checked_valid || checked_ready;
    assign compare_free = !compare_valid || output_free;
@@ -282,7 +277,7 @@ index ffe6f3f..e186a02 100644
  
    mrt_sram_256x128 u_ram_low (
      .clk        (clk),
-@@ -221,13 +240,14 @@ module mrt_desc (
+@@ -221,13 +240,14 @@
      if (!unit_reset_n) begin
        compare_valid <= 1'b0;
      end else if (compare_free) begin
@@ -298,7 +293,7 @@ index ffe6f3f..e186a02 100644
        compare_va <= lookup_va;
        compare_end <= lookup_end;
        compare_length <= lookup_length;
-@@ -270,6 +290,7 @@ module mrt_desc (
+@@ -270,6 +290,7 @@
      if (compare_move) begin
        checked_tag <= compare_tag;
        checked_index <= compare_index;
@@ -306,17 +301,17 @@ index ffe6f3f..e186a02 100644
        checked_page <= va_page - base_page;
        checked_offset <= region_huge ? compare_va[20:0] : {9'd0, compare_va[11:0]};
        checked_length <= compare_length;
-diff --git a/rtl/mrt_req_in.sv b/rtl/mrt_req_in.sv
-index af255b7..812dec7 100644
---- a/rtl/mrt_req_in.sv
-+++ b/rtl/mrt_req_in.sv
-@@ -48,8 +48,7 @@ module mrt_req_in (
+diff -ru a/rtl/mrt_req_in.sv b/rtl/mrt_req_in.sv
+--- a/rtl/mrt_req_in.sv	2026-12-26 13:13:37.215616880 +0000
++++ b/rtl/mrt_req_in.sv	2026-12-26 13:13:37.219908310 +0000
+@@ -48,8 +48,8 @@
  
    assign unit_reset_n = reset_pipeline[1];
  
 -  // the synchronized reset also closes the port at once, before the pipeline has cleared the ready register
 -  assign req_ready = ready & reset_n;
-+  assign req_ready = ready;
++  // the port closes once the first stage has seen the reset, an edge before any unit can enter it
++  assign req_ready = ready & reset_pipeline[0];
    assign accept = req_valid & req_ready;
    assign event_request = accept;
  
