@@ -597,10 +597,11 @@ A core reset (core_rst_n low) returns the core domain to its reset state.
 Every descriptor becomes invalid and keeps its other bits, both caches are cleared, every tag is
 closed, every miss entry is freed, the counters, RIGHTS_MASK, STATUS,
 STAGING, ERROR_HANDLE and ERROR_INFO are cleared, the reject capture is
-armed, and a running command is abandoned. The core domain
-enters reset by the third core_clk edge after core_rst_n falls, because the
-reset passes the synchronizer and each unit's reset pipeline, and a transfer
-on those edges may be lost. While the core domain is in reset, req_ready,
+armed, and a running command is abandoned. Each unit enters reset on the
+third or fourth core_clk edge after core_rst_n falls, because the reset
+passes the synchronizer and the unit's reset pipeline, and a transfer on
+those edges may be lost. req_ready falls no later than the edge before the first
+unit enters reset. While the core domain is in reset, req_ready,
 pcpl_ready and fetch_rsp_ready are low, seg_valid, cpl_valid and
 fetch_req_valid are low, and core-domain register accesses are not
 acknowledged. The ports take transfers again from the sixth core_clk edge
@@ -615,8 +616,8 @@ core_rst_n falls may have been carried out before the reset instead.
 A register reset (reg_rst_n low) returns the register port to idle and
 changes no core-domain register. The register host must be reset with the
 port, so csr_req must be low while reg_rst_n is low. The port enters reset on
-the third reg_clk edge after reg_rst_n falls, and csr_ack is low from that
-edge until the reset ends. An access in flight when the register reset
+the third or fourth reg_clk edge after reg_rst_n falls, and csr_ack is low
+from that edge until the reset ends. An access in flight when the register reset
 starts is carried out once or not at all. The port answers again from the
 fifth reg_clk edge after reg_rst_n rises, because the release passes the
 reset synchronizer and the port's two-stage reset pipeline.

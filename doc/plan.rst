@@ -1327,7 +1327,7 @@ Scan and repair
 Every register except those of the reset synchronizers is a scan flop
 (SDFH) from the floorplan on, with its scan enable on scan_en. The chains
 are stitched after global placement, once the clock gates have been split.
-Chain 15 takes the 85 reg_clk flops, and chains 0 to 14 share the core_clk
+Chain 15 takes the 87 reg_clk flops, and chains 0 to 14 share the core_clk
 flops in vertical stripes of about 585 flops, each run up and down in four
 columns so that it ends at the south edge, where the scan ports are. A
 synchronizer's second stage follows its first.
