@@ -11,9 +11,12 @@ choice, rows 23 to 29 from the review of the registered fetch boundary, rows
 30 to 34 from the review of the SLVT clock cells, and rows 35 to 43 from the
 review of the first-reject capture of release 1.3, whose reviewer had the
 requirements, the Plan, the change's part of the Interface document and the
-scan chains of the Integration notes. Every row but row 22,
-which is accepted, is fixed in the Plan and the Interface document or in the
-file named.
+scan chains of the Integration notes. Rows 44 and 45 are faults found in
+the RTL of release 1.3 by simulation, and rows 46 to 48 come from the review
+of their mends, whose reviewer had the requirements, the Plan, the Interface
+document's Register port, Commands and Resets, and the RTL. Every row but
+row 22, which is accepted, is fixed in the Plan and the Interface document
+or in the file named.
 
 Testbench runs are named by their plusargs. The Murphi models are run by
 ``make model``.
@@ -392,16 +395,16 @@ Testbench runs are named by their plusargs. The Murphi models are run by
        would be wrong, and nothing said that the ECO stitches the new
        flops.
      - moderate
-     - The ECO puts each new flop into the nearest core_clk chain. The
-       Integration notes give the chains of the release 1.3 database from
-       its scan shift simulation.
-     - Integration notes, Scan; make scan-shift on the ECO's database
+     - The flow stitches the new flops with the others. The Integration
+       notes give the chains of the release 1.3 database from its scan
+       shift simulation.
+     - Integration notes, Scan; make scan-shift on the final database
    * - 41
      - The Plan did not record the change, its unit or the stage at which
        the key and tag are taken.
      - minor
-     - Added under Changes made as an ECO.
-     - Plan, Changes made as an ECO
+     - Added under Changes after release 1.2.
+     - Plan, Changes after release 1.2
    * - 42
      - A driver that writes back the STATUS value it read, or writes all
        ones, clears a capture that nobody has read.
@@ -420,3 +423,53 @@ Testbench runs are named by their plusargs. The Murphi models are run by
        read returns 0 or the whole capture, never a mix.
      - Interface, Reject capture; random runs (ERROR_INFO and ERROR_HANDLE
        read in mid-traffic against the model)
+   * - 44
+     - A descriptor command took the descriptor macros only on an edge after
+       which the lookup stage was empty. With seg_ready held low for 3,000
+       cycles, a descriptor read stayed busy for over 2,200 cycles, and a
+       write's busy bit stayed up 1,733 cycles after the completion of the
+       last tag open at its latch.
+     - moderate
+     - A command takes the macros on the first edge on which it is offered.
+       A request stalled in the lookup stage reads its index again on the
+       next edge and does not move on it.
+     - Plan, Register port and commands; command_stall run (fails on the
+       frozen RTL)
+   * - 45
+     - The register port used the reset synchronizer's output as the
+       synchronous reset of the request level and inside the start of a
+       crossing, which also loads the held access registers. A reset falling
+       just before a reg_clk edge could reach that load before the edge and
+       the request level after it, so a held COMMAND write was carried out
+       a second time.
+     - serious
+     - The port takes its reset through a two-stage pipeline on reg_clk, so
+       every port register enters reset on one edge. No register reads a
+       synchronizer's output but the first stage of a reset pipeline.
+     - Plan, Clocks, resets and modes; make reset-check (fails on the frozen
+       RTL); reset_reg_exit run (the port answers again from the fifth
+       reg_clk edge)
+   * - 46
+     - With req_ready taken from the ready register alone, a unit whose
+       reset pipeline sampled the synchronizer's fall an edge before the
+       request input could be in reset while the request port still
+       accepted a transfer.
+     - minor
+     - req_ready is the ready register and the first stage of the request
+       input's own reset pipeline, so the port closes an edge before any
+       unit can enter reset.
+     - Interface, Resets; not simulated, because it needs a different
+       reset delay to each unit
+   * - 47
+     - The Interface said that the core domain and the register port enter
+       reset on the third edge after the reset input falls. A fall just
+       before the first edge can be sampled a cycle later by some units.
+     - minor
+     - The Interface gives the third or fourth edge.
+     - Interface, Resets
+   * - 48
+     - The Plan gave chain 15 85 flops, which the port's reset pipeline
+       makes 87.
+     - minor
+     - Corrected.
+     - Plan, Scan; make scan-shift on the final database
