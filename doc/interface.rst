@@ -497,7 +497,8 @@ change the descriptor that a write command stores, and are the driver's
 error.
 
 * Read (3) copies descriptor ``index`` into STAGING0 to STAGING7 and its
-  valid bit into STATUS.read_valid. It does not wait for traffic.
+  valid bit into STATUS.read_valid. It does not wait for traffic, and it
+  has ended when its COMMAND write is acknowledged.
 * Write (1) stores STAGING0 to STAGING7 as descriptor ``index`` and sets its
   valid bit.
 * Invalidate (2) clears the valid bit of descriptor ``index``.
@@ -508,7 +509,9 @@ there. The command then waits until the completion of every tag that was open
 when it was latched has been decided, so no segment translated with the old
 descriptor is still outstanding at the DMA engine when command_busy falls.
 It then changes the descriptor, clears both page-list caches, and releases
-the held requests, which see the new descriptor. A request on ``index``
+the held requests, which see the new descriptor. command_busy falls within
+20 core_clk cycles of the last of those completions, whatever the requests
+of other indices are waiting for. A request on ``index``
 accepted during the drain is held at the input register and blocks the
 requests behind it, and one more request is accepted behind it before
 req_ready falls. A request on ``index`` that has left the input register
@@ -617,7 +620,8 @@ A register reset (reg_rst_n low) returns the register port to idle and
 changes no core-domain register. The register host must be reset with the
 port, so csr_req must be low while reg_rst_n is low. The port enters reset on
 the third or fourth reg_clk edge after reg_rst_n falls, and csr_ack is low
-from that edge until the reset ends. An access in flight when the register reset
+from that edge until the reset ends. An access in flight can still be
+acknowledged on the edges before it. An access in flight when the register reset
 starts is carried out once or not at all. The port answers again from the
 fifth reg_clk edge after reg_rst_n rises, because the release passes the
 reset synchronizer and the port's two-stage reset pipeline.

@@ -96,13 +96,17 @@ Icarus Verilog and KLayout's Python module in `$PYTHON_EXE`. `make model` also n
 ## Use
 
 The build folder `build/` may be a link to a cache folder outside the checkout. Each stage of the flow is built
-again when the content of its inputs changes.
+again when the content of its inputs changes. rtl/ and tb/ hold the RTL and bench as they were frozen; the
+changes of release 1.3 are the patches in eco/release_1_3, which make applies to a copy in `build/source` that
+the flow, the bench and sign-off read.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the four-state run, the flow through placement with its checks, the early sign-off run, the floorplan check and the scan shift simulation on the placed database |
-| `make bench` | the bench on the RTL, as sign-off runs it |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, coverage, mutants), the four-state run, the reset check, the flow through placement with its checks, the early sign-off run, the floorplan check and the scan shift simulation on the placed database |
+| `make source` | the patched copy of the RTL and bench in `build/source` |
+| `make bench` | the bench on the patched RTL, as sign-off runs it |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
+| `make reset-check` | no register reads a reset synchronizer's output but the first stage of a reset pipeline on the same clock; the frozen RTL must fail it |
 | `make model` | Murphi models of the miss protocol and the merge pipeline (outside CI) |
 | `make synth`, `make place`, `make finish` | the flow to synthesis, placement or GDS, in `build/flow` |
 | `make report-4_cts`, `make report-5_1_grt` | setup by path class and hold on a stage's database (`make place-report` for placement, with a picture) |
@@ -112,6 +116,5 @@ again when the content of its inputs changes.
 | `make rc-table` | fits the per-layer R and C to a routed database's extraction, on the nets of its 1,000 worst setup paths, and writes `flow/rc_table.tcl` |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF and for shift, netlist, SPEF and plain SDC views for each mode and corner in `build/handoff`, and their check against the flat block (`make handoff-faults` plants three faults in it) |
 | `make eco` | repairs the last violations of the routed database, in two rounds, as the flow variant `eco`, the base's database that `make signoff` judges |
-| `make first-reject` | release 1.3's functional change: patches the frozen RTL and bench into a copy, synthesizes it and builds its changed cones into the base's database as the variant `first_reject` (`make first-reject-checks` runs the own checks on it) |
-| `make signoff` | the whole flow to GDS, its ECO variant and release 1.3's ECO, every sign-off check of both configurations in both modes, the project's own checks on each and the hand-off views of release 1.3 |
+| `make signoff` | the whole flow to GDS and its ECO variant, every sign-off check in both modes, the project's own checks and the hand-off views |
 | `make feed-points` | the modeled bumps' feed points for the sign-off set-up, from the floorplan's M9 straps |
