@@ -335,14 +335,18 @@ descriptor and L2 data macros, and each round's repair, timed with
 estimated wires on the nets it touches, is undone by the routing that
 follows. The other checks have not run on run 18's ECO database.
 
-Open
-----
+Closed: release 1.3 as a new run
+---------------------------------
 
-* Setup of the change: two rounds do not converge on the reply_data
-  paths (run 17 -18.6 ps, run 18 -40.3 ps at SS). Open for the next
-  attempt: a setup margin for the change's rounds that covers the
-  estimate-to-route drift seen here, or a third round, and fewer cells in
-  the channel (the RTL patch of 78eacbd).
-* cells_added as above; the RTL patch of 78eacbd has not been through a
-  full run.
-* ``--record`` for signoff/mrt_first_reject.toml, after a run that passes.
+The ECO was not taken further. Two faults found later in the RTL of release
+1.3 (a descriptor command held by a stalled request pipeline, and a register
+port that entered reset between reg_clk edges) changed mrt_desc and
+mrt_csr_port as well, and both mends had to go into the same layout. With
+the change's setup still missing after two rounds (run 17 -18.6 ps, run 18
+-40.3 ps at SS) and its cells over the goal (1,020), release 1.3 is built
+as a new run of the frozen RTL with all its patches, from synthesis on (run
+record Run 19). The ECO's scripts (eco/first_reject) stay in the tree
+outside the build and CI; they run at commit df3bd57, where make
+first-reject and signoff/mrt_first_reject.toml drive them. Not closed when
+the ECO stopped: its setup, its goal of at most 1,000 cells added, and a
+record row for its configuration.
