@@ -123,6 +123,7 @@ foreach path_end [find_timing_paths -from $data_inputs -path_delay max -group_pa
   }
 }
 source flow/scripts/clock_arrival.tcl
+set port_paths [port_registers core_clk]
 set arrivals {}
 dict for {name arrival} [register_arrivals core_clk slow] {
   dict set arrivals $name [list [get_pins $name] $arrival]
@@ -177,7 +178,8 @@ dict for {name entry} $arrivals {
     continue
   }
   lassign [[$iterm getInst] getLocation] x y
-  dict lappend leaf_sinks [$net getName] [list $x $y $arrival]
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  dict lappend leaf_sinks [$net getName] [list $x $y $arrival $slew]
 }
 
 proc move_clock_pin {iterm wanted tolerance reason} {
@@ -189,14 +191,20 @@ proc move_clock_pin {iterm wanted tolerance reason} {
     if {$name eq [[$iterm getNet] getName]} {
       continue
     }
+    # A net whose sinks near the pin already read a slow edge is no candidate. Run 19's first round moved the
+    # late u_req_in.ready onto a trunk net that reached it at 198 ps of slew at SS.
     set near {}
+    set slow 0
     foreach sink $sinks {
-      lassign $sink sink_x sink_y arrival
+      lassign $sink sink_x sink_y arrival slew
       if {abs($sink_x - $x) + abs($sink_y - $y) < 25000} {
         lappend near $arrival
+        if {$slew > $::env(ECO_CLOCK_SLEW_PS)} {
+          set slow 1
+        }
       }
     }
-    if {![llength $near]} {
+    if {![llength $near] || $slow} {
       continue
     }
     set error [expr {abs([lindex [lsort -real $near] [expr {[llength $near] / 2}]] - $wanted)}]
@@ -219,14 +227,15 @@ proc move_clock_pin {iterm wanted tolerance reason} {
   return 1
 }
 
-# Port registers clocked more than ECO_PORT_CLOCK_PS after the mean move to an earlier net, or their clock
-# gate does. Sign-off holds port registers within 5% of the period of the mean, and run 12's tree put the
-# fetch response registers 52 ps after it.
+# Port registers, on input and on output paths, clocked more than ECO_PORT_CLOCK_PS after the mean move to an
+# earlier net, or their clock gate does. Sign-off holds port registers within 5% of the period of the mean,
+# and run 12's tree put the fetch response registers 52 ps after it.
 set late 0
+set late_left {}
 set moved_gates {}
 dict for {name entry} $arrivals {
   lassign $entry pin arrival
-  if {![dict exists $port_registers $name] || $arrival <= $mean + $::env(ECO_PORT_CLOCK_PS)} {
+  if {![dict exists $port_paths $name] || $arrival <= $mean + $::env(ECO_PORT_CLOCK_PS)} {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
@@ -251,22 +260,70 @@ dict for {name entry} $arrivals {
     set gate_clock [$gate findITerm CLK]
     set gate_arrival [clock_arrival [get_pins [$gate getName]/CLK] core_clk slow]
     incr late [move_clock_pin $gate_clock [expr {$gate_arrival - ($arrival - $mean)}] 10.0 "port register [format %.1f $arrival] ps"]
+  } elseif {[move_clock_pin $iterm $mean 10.0 "port register [format %.1f $arrival] ps"]} {
+    incr late
   } else {
-    incr late [move_clock_pin $iterm $mean 10.0 "port register [format %.1f $arrival] ps"]
+    dict set late_left $name $pin
   }
 }
 
 # A register clock pin far from its net's driver gets a slow edge. Each one over ECO_CLOCK_SLEW_PS moves to a
 # net near it that arrives within 35 ps of it, which the timing repair below then sees.
 set slow_clocks 0
+set still_slow {}
 dict for {name entry} $arrivals {
   lassign $entry pin arrival
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > $::env(ECO_CLOCK_SLEW_PS) && [ungated [[sta::sta_to_db_pin $pin] getNet]]} {
-    incr slow_clocks [move_clock_pin [sta::sta_to_db_pin $pin] $arrival 35.0 "clock slew [format %.1f $slew] ps"]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$slew > $::env(ECO_CLOCK_SLEW_PS) && [ungated [$iterm getNet]]} {
+    if {[move_clock_pin $iterm $arrival 35.0 "clock slew [format %.1f $slew] ps"]} {
+      incr slow_clocks
+    } else {
+      dict lappend still_slow [[$iterm getNet] getName] $pin
+    }
   }
 }
 utl::info FLW 947 "ECO: $late late port registers or their gates and $slow_clocks slow clock pins moved to other nets"
+
+# The slow pins left on a net get a clock buffer of their own beside them, which restores their edge for the
+# delay of one buffer. Run 19's tree hung two port registers of u_req_in on a trunk net 100 um from its
+# driver, at 156 ps of slew at TT against sign-off's 60 ps. Such a net is early, so late port registers that
+# found no net within 25 um join the buffer too: run 19 left u_req_in.reset_pipeline[0], which launches
+# req_ready, 45.5 ps after the mean.
+set count 0
+set joined 0
+dict for {net pins} $still_slow {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  dict for {name pin} $late_left {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] late_x late_y
+    if {abs($late_x - $x) + abs($late_y - $y) < 25000 && [ungated [$iterm getNet]]} {
+      dict set rewired [[$iterm getNet] getName] [$iterm getNet]
+      $iterm disconnect
+      $iterm connect [[ord::get_db_block] findNet $net]
+      lappend pins $pin
+      dict unset late_left $name
+      incr joined
+    }
+  }
+  set x [expr {$x / 1000.0}]
+  set y [expr {$y / 1000.0}]
+  insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell $::env(CLOCK_BALANCE_CELL) \
+    -location [list $x $y] -buffer_name eco_clkslew_$count -net_name eco_clknet_slew_$count
+  set new_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  $new_net setSigType CLOCK
+  dict set rewired [$new_net getName] $new_net
+  incr count
+}
+utl::info FLW 956 "ECO: [llength [concat {*}[dict values $still_slow]]] slow clock pins and $joined late port registers on $count nets given a buffer of their own"
 
 # A clock gate whose own registers read a slow edge takes the next larger gate of its flavour. In run 14 the
 # far registers of two gate copies of u_miss's entry roots, 21 registers within 19 um, read up to 61.8 ps at
