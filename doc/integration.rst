@@ -497,8 +497,10 @@ which the level above must keep in mind.
   capacitance, which the model gives as the output pin's capacitance.
 * A clock-to-output arc is the latest path to the output. Hold at the level
   above must allow for the earliest path, which is 8.4 ps earlier at FF for
-  the median output of run 11, up to 14.4 ps (fetch_req_id[2]), and 93.5 ps
-  on req_ready.
+  the median output of run 11, up to 14.4 ps (fetch_req_id[2]). req_ready,
+  93.5 ps earlier in run 11 through the reset synchronizer, now starts only
+  at two registers of the request input, and its earliest path has not been
+  measured since.
 * The models carry no internal paths, so the hold margin inside the block
   (see Clocks) is what a top that times the block flat relies on. The top
   should still time the block flat at FF, with its parasitics, at least

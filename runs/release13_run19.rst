@@ -1,0 +1,77 @@
+Run 19: release 1.3 as a new run
+================================
+
+Release 1.3 is built from synthesis on: the frozen RTL and bench with the
+patches of eco/release_1_3 (the first-reject capture, a descriptor command
+that takes the descriptor macros at once, and reset pipelines of their own
+for the register port and the request input), applied by ``make source`` to
+a copy in build/source. Run 19 is ``make signoff`` from a clean checkout of
+commit 9fe18f6 with an empty build folder, on eight threads (FLOW_CPUS
+0-7), started at 13:14 UTC.
+
+Two starts before it were stopped in synthesis and in the clock tree: the
+first (commit cd01b9e) had the changes written into rtl/ and tb/ themselves,
+which the lock check fails (8 of 30 locked files changed); the second
+(commit 1dfaa15) had req_ready taken from the ready register alone, which
+the review of the mends showed could accept a request after another unit had
+entered reset (Design review, row 46).
+
+The base
+--------
+
+Synthesis gave 50,734 cells (run 17: 50,492). Every stage met its margin
+on its own estimate: placement repair ended at +83.2 ps against its 125 ps
+margin, the tree's repair at +59.2 ps against 60 ps, and global routing's at
++45.5 ps against 45 ps, with no overflow (M2 30.8%, M3 29.3% used). Detailed
+routing reached 0 violations in its eighth iteration (23,770, 4,307, 3,043,
+161, 18, 6, 6, 0) in 57 minutes.
+
+The first ECO
+-------------
+
+The ECO stage of 9fe18f6 inserted 188 hold buffers in its first round and
+then buffered 22, 10 and 4 hold endpoints on extracted wires. Sign-off of
+its database failed two checks:
+
+.. code-block:: text
+
+   FAIL  clocks       11 of 16 items passed, 952 s
+           fail port_skew/func/SS/core_clk: 0.045548 ns (at most 0.04545), u_req_in.reset_pipeline[0]$_DFF_P_/CLK at 0.31, mean 0.2644; 1 of 752 port registers over
+           fail slew/func/TT: 193.76 ps (at most 60), u_req_in.ready$_SDFFCE_PN0P_/CLK; 2 of 9038 pins over
+   FAIL  record       18 of 20 items passed, 0 s
+           fail excepted_endpoints: 21968, recorded as 21808 (within 0.02)
+           fail wire_length_um: 4.7382e+05, recorded as 4.5491e+05 (within 9.1e+03)
+   SIGNOFF FAIL mrt (not signed off): 27 passed; failed: clocks, record
+
+The tree builder had hung u_req_in.main_valid and skid_valid on the trunk
+net clknet_4_0_0_core_clk_regs, whose driver stands about 100 um east of
+them: 156 ps of slew at TT on the base, on a net whose leaf buffers read 147
+to 155 ps at their inputs. The ECO's first round then moved the late port
+register u_req_in.ready onto the same net, because it chose a net by the
+arrival of its sinks alone, and its move of slow clock pins found no net
+within 35 ps for the other two. u_req_in.reset_pipeline[0], which launches
+req_ready since the mend, was never looked at, because the ECO moved only
+registers that capture from an input port.
+
+The record check compares with the figures of run 17's base, and the
+new logic moves the wire length by 4.2%; it is renewed once the design
+passes.
+
+Every other check passed: setup +35.7 ps at SS (+198.0 ps TT, +241.3 ps
+FF), hold +25.6, +17.6 and +10.8 ps at SS, TT and FF, IR drop 1.66% (VSS)
+and 1.30% (VDD) at 78.4 mW, DRC, LVS, equivalence, the RTL comparison, the
+bench on the final netlist, coverage and mutants. The project's clock-tree
+check read 313.9 ps of insertion and 74.2 ps of skew at SS, 218.2 ps and
+67.3 ps at FF.
+
+The fix
+-------
+
+The ECO stage of commit 54b68e0 takes no net whose sinks near the pin read
+a slow edge, gives the slow clock pins left on a net a clock buffer of
+their own beside them, lets late port registers within 25 um join that
+buffer, and moves late port registers on output paths as well as on input
+paths. A probe of its first round on run 19's base, up to detailed
+placement, put ready, main_valid and skid_valid behind the new buffer
+(13.5 ps of slew on the estimate) and moved reset_pipeline[0] onto
+clknet_clkbalance_011020, 0.8 ps from the mean.
