@@ -10,14 +10,15 @@ specified in the Interface document, and the budgets and the floorplan in
 the Plan.
 
 The clock, pin, scan and power figures below are those of run 17, the
-base of release 1.3 after its ECO stage (the frozen RTL and constraints of
-release 1.2, built by make signoff from a clean checkout, run records), on
-which the sign-off command and the project's own clock-tree check pass. Its
-routed database is that of run 16, so the pins and chains are the same. The
-figures of the views and their check are those of release 1.2 (run 14's
-fifth ECO), where a table says so. Release 1.3 adds the first-reject capture
-to this base as an ECO, and its figures replace these once its own run
-passes.
+base of release 1.3's first form after its ECO stage (the frozen RTL and
+constraints of release 1.2, built by make signoff from a clean checkout, run
+records), on which the sign-off command and the project's own clock-tree
+check pass. The figures of the views and their check are those of release
+1.2 (run 14's fifth ECO), where a table says so. Release 1.3 is built as a
+new layout from the frozen RTL with its patches (run 19), and its figures
+replace these once its sign-off passes. Its pins are those of run 17 (the
+abstract of run 19's first ECO matches them, 682 of 682), and its scan
+chains hold 87 flops on reg_clk and 9,034 in all (scan shift simulation of run 19).
 
 Clocks
 ------
@@ -650,5 +651,6 @@ and port skew, the static IR drop, DRC, LVS as a connectivity trace, the RTL
 comparison and equivalence (figures in the README and the run records). The
 project's own clock-tree check passes at SS and FF. The drift from synthesis
 stays open, in the project's pending list and in the README, so the block is
-not signed off. Release 1.3's ECO, judged in run 17, misses setup by
-18.6 ps at SS and is being built again (Release 1.3 ECO record).
+not signed off. Release 1.3's run 19 fails the clock slew and port skew of
+two request-input registers after its first ECO, and the stage margin of its
+clock tree (run record Run 19).

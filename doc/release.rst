@@ -4,24 +4,21 @@ Releases
 Release 1.3, in preparation
 ---------------------------
 
-Release 1.3 is to be the first-reject capture (Interface, Reject capture)
-made as an ECO on the base of release 1.2's frozen RTL and constraints,
-built again with the clock pin windows and the two-round ECO stage. Run 17,
-make signoff from a clean checkout of commit fd54ab4 with an empty build
-folder, built that base and passed every check of signoff/mrt.toml and the
-project's own checks but the listed synthesis margin (run record Run 17).
-It then built the change as an ECO on that base and judged it with
-signoff/mrt_first_reject.toml, which failed setup at SS (-18.6 ps), the
-ECO's goal of at most 1,000 cells added (1,020) and the record, which has no
-figures before a first passing run (Release 1.3 ECO record, section Second
-try, run 17). Release 1.3 is therefore not made. The ECO stage has changed
-since (setup repaired again where start cells get their size back, up to six
-hold floor passes), and the RTL patch now reads the capture through a term
-of its own, so that synthesis keeps more of the frozen read multiplexer (the
-third attempt at the cell goal); neither has been through a clean-checkout
-run, and run 18 showed that setup of the change still misses (-40.3 ps at
-SS) with the repaired stage. Release 1.2
-below stays the current release.
+Release 1.3 is to be the frozen RTL of release 1.2 with the patches of
+eco/release_1_3, built as a new layout from synthesis on (Plan, Changes
+after release 1.2): the first-reject capture (Interface, Reject capture), a
+descriptor command that takes the descriptor macros at once, and reset
+pipelines of their own for the register port and the request input. Run
+19, make signoff from a clean checkout of commit 9fe18f6 with an empty
+build folder, routed it cleanly; sign-off of its first ECO failed the clocks
+check (two request-input registers at 193.8 ps of clock slew at TT, one
+clocked 45.5 ps after the mean) and the record, and the project's own check
+of the clock tree's stage margin failed (66 ps of drift against 60 ps). The
+ECO stage of commit 54b68e0, which mends the clock pins, has not been judged
+yet (run record Run 19). Release 1.3's earlier form, the first-reject
+capture alone as an ECO on release 1.2's routed database, was not taken
+further (Release 1.3 ECO record). Release 1.2 below stays the current
+release.
 
 Release 1.2
 -----------

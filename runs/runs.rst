@@ -400,6 +400,26 @@ the measurement.
      - \-
      - \-
      - :doc:`first_reject_eco`
+   * - 19
+     - 9fe18f6, clean checkout, empty build folder
+     - detailed route, 0 violations in 8 iterations
+     - +45.5 (global route, against a 45 ps margin)
+     - \-
+     - \-
+     - 0, 0
+     - 0 router violations
+     - \-
+     - :doc:`release13_run19`
+   * - 19, first ECO
+     - 9fe18f6 ECO stage
+     - ECO variant, make signoff (clocks and record failed)
+     - +35.7 (extracted)
+     - \-
+     - +10.8 (extracted)
+     - \-
+     - DRC pass
+     - 7,863
+     - :doc:`release13_run19`
 
 Changes tried on a few stages without a full run are recorded apart:
 :doc:`register_names`.
