@@ -17,7 +17,7 @@ check pass. The figures of the views and their check are those of release
 1.2 (run 14's fifth ECO), where a table says so. Release 1.3 is built as a
 new layout from the frozen RTL with its patches (run 19), and its figures
 replace these once its sign-off passes. Its pins are those of run 17 (the
-abstract of run 19's first ECO matches them, 682 of 682), and its scan
+abstract of run 19's first ECO gives the positions of the pin map), and its scan
 chains hold 87 flops on reg_clk and 9,034 in all (scan shift simulation of run 19).
 
 Clocks
