@@ -1,19 +1,19 @@
 name,figure,value
-mrt,bench_cycles,42793
+mrt,bench_cycles,42969
 mrt,bench_hit_latency_cycles,7
 mrt,bench_hit_requests_per_kcycle,1000
 mrt,bench_hit_segments_per_kcycle,1000
 mrt,bench_merges_per_kcycle,1000
-mrt,cell_area_um2,7818.6
+mrt,cell_area_um2,7862.99
 mrt,core_area_um2,35871.4
 mrt,die_area_um2,36717.1
-mrt,excepted_endpoints,21808
+mrt,excepted_endpoints,21968
 mrt,exceptions,19
-mrt,hold_slack_ns,0.004551
+mrt,hold_slack_ns,0.010651
 mrt,max_delays_ns,15.909
 mrt,period_ns,0.909
-mrt,power_mw,78.2948
-mrt,setup_slack_ns,0.031208
-mrt,synth_cells,50492
-mrt,timed_endpoints,50707
-mrt,wire_length_um,454911
+mrt,power_mw,78.4131
+mrt,setup_slack_ns,0.035551
+mrt,synth_cells,50734
+mrt,timed_endpoints,51076
+mrt,wire_length_um,473543
