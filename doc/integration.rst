@@ -9,16 +9,12 @@ copy has its own neighbours, clocks and resets. The ports and registers are
 specified in the Interface document, and the budgets and the floorplan in
 the Plan.
 
-The clock, pin, scan and power figures below are those of run 17, the
-base of release 1.3's first form after its ECO stage (the frozen RTL and
-constraints of release 1.2, built by make signoff from a clean checkout, run
-records), on which the sign-off command and the project's own clock-tree
-check pass. The figures of the views and their check are those of release
-1.2 (run 14's fifth ECO), where a table says so. Release 1.3 is built as a
-new layout from the frozen RTL with its patches (run 19), and its figures
-replace these once its sign-off passes. Its pins are those of run 17 (the
-abstract of run 19's first ECO gives the positions of the pin map), and its scan
-chains hold 87 flops on reg_clk and 9,034 in all (scan shift simulation of run 19).
+The clock, pin, scan and power figures below are those of release 1.3's
+run 19 after its second ECO (the frozen RTL with the patches of
+eco/release_1_3, built from synthesis on, run records), on which the
+sign-off command and the project's own clock-tree check pass. The pins are
+those of runs 16 and 17. The figures of the views' check are those of run
+19's first ECO, where a table says so.
 
 Clocks
 ------
@@ -30,7 +26,7 @@ host interface's registers on the fetch channel are clocked at that delay
 too, or the difference is taken from the channel's budget. The earliest and
 latest register give the range of the block's own tree around that mean.
 
-.. list-table:: core_clk insertion delay at the registers, run 17
+.. list-table:: core_clk insertion delay at the registers, run 19
    :header-rows: 1
 
    * - Corner
@@ -40,52 +36,52 @@ latest register give the range of the block's own tree around that mean.
      - Skew (ps)
      - Macro clock pins (ps)
    * - SS
-     - 255.0
-     - 218.4
-     - 278.0
-     - 59.6
-     - 263.7 to 288.3
+     - 264.6
+     - 239.8
+     - 306.0
+     - 66.1
+     - 265.7 to 294.0
    * - TT
-     - 194.1
+     - 202.0
      - not measured
      - not measured
      - not measured
      - not measured
    * - FF
-     - 161.2
-     - 137.0
-     - 190.2
-     - 53.1
-     - 168.0 to 186.7
+     - 168.2
+     - 150.9
+     - 202.6
+     - 51.6
+     - 168.5 to 195.3
 
 Each register's arrival is taken midway between its early and late latency,
 with the functional constraints (5% derates, BUFx2 driving the clock port)
 on the extracted database, as the clock-tree check measures it. The limits
 are 350 ps of insertion delay and 80 ps of skew (Plan, section Clock tree),
-and run 17 meets both at every corner. The means are the sign-off command's
+and run 19 meets both at every corner. The means are the sign-off command's
 clock arrival figures, and the rest is the clock-tree check's report. The
-port registers lie within 22.7 ps of the mean at SS, against sign-off's bar
-of 45.45 ps.
+port registers lie within 41.4 ps of the mean at SS (u_miss.l2_fill_data[57])
+and 34.3 ps at FF, against sign-off's bar of 45.45 ps.
 
 The tree is built of BUFx12 in SLVT, with ICGx4 and ICGx5 clock gates in
-SLVT, so its delay changes from FF to SS by a ratio of its own (1.58 on
+SLVT, so its delay changes from FF to SS by a ratio of its own (1.57 on
 the means above). An engine must therefore meet the block's mean at SS and
 at FF separately, not one figure scaled across corners. An engine whose
 clock comes early at FF takes that time from the block's input hold: at FF
-the worst input hold slack is 6.3 ps (fetch_rsp_data[0] into
-u_miss.l2_fill_data[0]), so an engine clock may come at most 6.3 ps before
-the block's mean there. Engines built with the same clock cells follow the
-block across corners. Release 1.2 gave 264.9 ps at SS and 166.8 ps at FF,
-and release 1.0 304.8 ps and 180.8 ps, so engines balanced to those figures
-would now be late.
+no core_clk input has less than 12.1 ps of hold slack (the ten worst hold
+paths of sign-off at FF, the last at 12.1 ps, start at registers or at
+csr_wdata), so an engine clock may come up to 12.1 ps before the block's mean
+there. Engines built with the same clock cells follow the block across
+corners. Release 1.2 gave 264.9 ps at SS and 166.8 ps at FF, and run 17
+255.0 ps and 161.2 ps.
 
 Every hold endpoint of the block has at least 6 ps of slack at SS, TT and
 FF, in both modes, so that a top that times the block flat, which reads
 internal hold 4 to 6 ps worse than the block alone, still meets hold inside
-it. Run 17 has 21.6 ps at SS, 14.9 ps at TT and 6.3 ps at FF.
+it. Run 19 has 25.4 ps at SS, 17.8 ps at TT and 10.7 ps at FF.
 
 reg_clk is 200 MHz and asynchronous to core_clk. Its registers arrive at
-93.7 ps on average at SS, 70.4 ps at TT and 57.7 ps at FF (run 17). In the shift mode both clocks run at 100 MHz.
+85.2 ps on average at SS, 64.2 ps at TT and 52.4 ps at FF (run 19). In the shift mode both clocks run at 100 MHz.
 
 Port budgets
 ------------
@@ -136,9 +132,9 @@ Pin map
 The pins lie on the edges of the plan, the east and west ones on M4 and the
 north and south ones on M5. Positions are the pin centres in um from the
 die's south-west corner (die 241.974 x 151.740 um), along the edge, as runs
-16 and 17 placed them. The functional change of release 1.3 keeps every pin.
+16, 17 and 19 placed them. Release 1.3 keeps every pin.
 
-.. list-table:: signal pins of run 17
+.. list-table:: signal pins of runs 17 and 19
    :header-rows: 1
 
    * - Edge
@@ -258,7 +254,7 @@ placement, so their lengths are fixed when the layout is. The kit's scan flop
 has only an inverted output, so a chain inverts when it holds an odd number
 of flops.
 
-.. list-table:: chains of run 17
+.. list-table:: chains of run 19
    :header-rows: 1
 
    * - Chain
@@ -267,27 +263,27 @@ of flops.
      - Inverting
    * - 0
      - core_clk
-     - 602
-     - no
+     - 599
+     - yes
    * - 1
      - core_clk
-     - 590
-     - no
+     - 593
+     - yes
    * - 2
      - core_clk
-     - 587
-     - yes
+     - 604
+     - no
    * - 3
      - core_clk
-     - 602
+     - 594
      - no
    * - 4
      - core_clk
-     - 578
+     - 598
      - no
    * - 5
      - core_clk
-     - 598
+     - 594
      - no
    * - 6
      - core_clk
@@ -295,23 +291,23 @@ of flops.
      - yes
    * - 7
      - core_clk
-     - 585
-     - yes
+     - 608
+     - no
    * - 8
      - core_clk
-     - 608
+     - 588
      - no
    * - 9
      - core_clk
-     - 591
-     - yes
+     - 594
+     - no
    * - 10
      - core_clk
-     - 577
+     - 607
      - yes
    * - 11
      - core_clk
-     - 599
+     - 585
      - yes
    * - 12
      - core_clk
@@ -319,22 +315,21 @@ of flops.
      - yes
    * - 13
      - core_clk
-     - 586
+     - 596
      - no
    * - 14
      - core_clk
-     - 585
+     - 597
      - yes
    * - 15
      - reg_clk
-     - 85
+     - 87
      - yes
 
-The chains hold 8,963 flops. The reset synchronizers are the only registers
-outside them. The lengths are from the scan shift simulation of run 17's
-final database (``make scan-shift``), in which all 16 chains passed in
-1,824 cycles. The ECO of release 1.3 puts each of its 68 new flops into the
-nearest core_clk chain, so its chains are longer than these. The simulation
+The chains hold 9,034 flops. The reset synchronizers are the only registers
+outside them. The lengths are from the scan shift simulation of run 19's
+first ECO (``make scan-shift``), in which all 16 chains passed in 1,824
+cycles. The second ECO adds no flop and changes no chain. The simulation
 takes every clock gate's functional enable as
 low, so each register shifts only through its gate's test enable, and two
 planted faults (a gate's test enable and one scan input tied low) each fail
@@ -373,12 +368,12 @@ must feed the block at least as densely. The static drop is limited to 3% of
 the supply on each rail (Plan, section Power grid), and the drop of the
 chip's grid above the block adds to it.
 
-The sign-off run of run 17 reads 77.9 mW on its workload (the bench's
-sustained run, 38.9 us) at TT, split as below. The static drop is 1.66% on
+The sign-off run of run 19's second ECO reads 78.4 mW on its workload (the
+bench's sustained run, 39.1 us) at TT, split as below. The static drop is 1.66% on
 VSS (11.6 mV, at clkbuf_macro_1 near the north-east corner) and 1.30% on VDD
 (9.1 mV, at the L1 tag macro of way 0 on the south edge).
 
-.. list-table:: power of run 17 as the sign-off run reports it
+.. list-table:: power of run 19 as the sign-off run reports it
    :header-rows: 1
 
    * - Group
@@ -387,13 +382,13 @@ VSS (11.6 mV, at clkbuf_macro_1 near the north-east corner) and 1.30% on VDD
        for each 256x128 and 64x256 macro, 0.5 mW for each smaller one)
      - 64.17
    * - clock tree and clock gates
-     - 8.61
+     - 9.13
    * - registers
-     - 4.54
+     - 4.56
    * - other logic
-     - 0.57
+     - 0.56
    * - total
-     - 77.89
+     - 78.41
    * - of which leakage
      - 1.94
 
@@ -562,7 +557,7 @@ load where the wire from the output buffer to the pin is short. A
 constraint view gives its port delays to 0.001 ps, which moves a slack by
 0.0005 ps at most.
 
-.. list-table:: check of the views of run 14 (ECO 5)
+.. list-table:: check of the views of run 19's first ECO
    :header-rows: 1
 
    * - Model
@@ -576,31 +571,31 @@ constraint view gives its port delays to 0.001 ps, which moves a slack by
      - 938
      - 398
      - none
-     - -1.05 ps, req_ready
+     - -0.72 ps, cpl_valid
    * - TT
      - 940
      - 938
      - 398
      - none
-     - -1.02 ps, req_ready
+     - -0.72 ps, cpl_valid
    * - FF
      - 940
      - 938
      - 398
      - none
-     - -1.00 ps, req_ready
+     - -0.72 ps, cpl_valid
    * - shift, SS
      - 944
      - 942
      - 398
      - none
-     - -1.05 ps, req_ready
+     - -0.72 ps, cpl_valid
    * - shift, FF
      - 944
      - 942
      - 398
      - none
-     - -1.00 ps, req_ready
+     - -0.72 ps, cpl_valid
 
 Every setup and hold arc agrees with the flat block within 0.01 ps in both
 modes, and the abstract matches the routed design in all 682 signal pins and
@@ -645,12 +640,10 @@ Estimated and unchecked
 Sign-off status
 ---------------
 
-Run 17's ECO variant passes every check of the sign-off command in both
-modes and at SS, TT and FF: setup, hold, slew and capacitance, clock slew
-and port skew, the static IR drop, DRC, LVS as a connectivity trace, the RTL
-comparison and equivalence (figures in the README and the run records). The
-project's own clock-tree check passes at SS and FF. The drift from synthesis
-stays open, in the project's pending list and in the README, so the block is
-not signed off. Release 1.3's run 19 fails the clock slew and port skew of
-two request-input registers after its first ECO, and the stage margin of its
-clock tree (run record Run 19).
+Release 1.3's run 19, after its second ECO, passes every check of the
+sign-off command in both modes and at SS, TT and FF: setup, hold, slew and
+capacitance, clock slew and port skew, the static IR drop, DRC, LVS as a
+connectivity trace, the RTL comparison and equivalence (figures in the
+README and the run records). The project's own clock-tree check passes at SS
+and FF. The drift from synthesis and from the clock tree stays open, in the
+project's pending list and in the README, so the block is not signed off.

@@ -10,12 +10,14 @@ after release 1.2): the first-reject capture (Interface, Reject capture), a
 descriptor command that takes the descriptor macros at once, and reset
 pipelines of their own for the register port and the request input. Run
 19, make signoff from a clean checkout of commit 9fe18f6 with an empty
-build folder, routed it cleanly; sign-off of its first ECO failed the clocks
-check (two request-input registers at 193.8 ps of clock slew at TT, one
-clocked 45.5 ps after the mean) and the record, and the project's own check
-of the clock tree's stage margin failed (66 ps of drift against 60 ps). The
-ECO stage of commit 54b68e0, which mends the clock pins, has not been judged
-yet (run record Run 19). Release 1.3's earlier form, the first-reject
+build folder, routed it cleanly; sign-off of its first ECO failed the
+clocks check (two request-input registers at 193.8 ps of clock slew at TT,
+one clocked 45.5 ps after the mean) and the record. The ECO stage of commit
+54b68e0 mends the clock pins, and its database passed ``signoff run
+signoff/mrt.toml --record`` with SIGNOFF PASS (run record Run 19). The
+project's own checks leave the stage margins of synthesis and of the clock
+tree open (signoff/pending), so release 1.3 is not made.
+Release 1.3's earlier form, the first-reject
 capture alone as an ECO on release 1.2's routed database, was not taken
 further (Release 1.3 ECO record). Release 1.2 below stays the current
 release.

@@ -75,3 +75,75 @@ paths. A probe of its first round on run 19's base, up to detailed
 placement, put ready, main_valid and skid_valid behind the new buffer
 (13.5 ps of slew on the estimate) and moved reset_pipeline[0] onto
 clknet_clkbalance_011020, 0.8 ps from the mean.
+
+The second ECO
+--------------
+
+``make eco`` ran the ECO stage of 54b68e0 from a clean checkout of that
+commit, on eight threads, in a copy of run 19's build folder: the base's
+stages were taken over, since the content of their inputs is unchanged
+(the stage hashes matched and the flow's date rules found nothing to do).
+Its first round left ready on its leaf, gave main_valid, skid_valid and
+ready a clock buffer of their own on the trunk net (eco_clknet_slew), moved
+reset_pipeline[0] and three other port registers to earlier nets, and
+inserted 75 hold buffers. Its second round found ready and skid_valid 37 ps
+after the mean behind the new buffer, whose input still sees the trunk's
+slow edge, and left them there (no earlier net within 10 ps), and moved
+main_valid to clknet_clkbalance_011020.
+
+``signoff run signoff/mrt.toml --record`` on its database, from the same
+checkout on fourteen jobs:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 939 s
+   PASS  slack        42 of 42 items passed, 275 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS mrt: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First ECO (9fe18f6)
+     - Second ECO (54b68e0)
+   * - setup, SS / TT / FF
+     - +35.7 / +186.9 / +232.1 ps
+     - +35.6 / +186.6 / +232.6 ps
+   * - hold, SS / TT / FF
+     - +25.6 / +17.6 / +10.8 ps
+     - +25.4 / +17.8 / +10.7 ps
+   * - clock slew at register pins, TT
+     - 193.8 ps (2 pins over 60 ps)
+     - 51.4 ps (u_miss.entry_root[11][40])
+   * - port registers from the mean, SS / TT / FF
+     - 45.5 / 46.0 / 46.4 ps
+     - 41.4 / 36.4 / 34.3 ps
+   * - tree insertion / skew, SS (own check)
+     - 313.9 / 74.2 ps
+     - 306.0 / 66.1 ps
+   * - tree insertion / skew, FF (own check)
+     - 218.2 / 67.3 ps
+     - 202.6 / 51.6 ps
+   * - static IR drop, VSS / VDD, power
+     - 1.66% / 1.30%, 78.4 mW
+     - 1.66% / 1.30%, 78.4 mW
+   * - cell area, wire length
+     - 7,863.3 um2, 473,821 um
+     - 7,863.0 um2, 473,543 um
+
+The record row of runs/signoff.csv is this run's (commit 5074d3e). The
+stage drifts, the global-route correlation, the scan shift and the hand-off
+views of the second ECO come from the ``make signoff`` that judges it again
+from a clean checkout of 5074d3e.
+
+Open
+----
+
+* The stage margin of the clock tree: 66 ps of drift against 60 ps on the
+  first ECO (signoff/pending). Raising it means a new run from the clock
+  tree (about two and a half hours on eight threads).
+* The trunk nets of this tree reach their far leaf buffers at 110 to 155 ps
+  of slew at TT. Sign-off limits the slew at register clock pins only, so
+  they pass, but they slow the buffers behind them, and the new buffer of
+  the request input's port registers arrives 37 ps after the mean.

@@ -420,6 +420,16 @@ the measurement.
      - DRC pass
      - 7,863
      - :doc:`release13_run19`
+   * - 19, second ECO
+     - 54b68e0 ECO stage on run 19's routed base
+     - ECO variant, sign-off run with --record (SIGNOFF PASS)
+     - +35.6 (extracted)
+     - \-
+     - +10.7 (extracted)
+     - \-
+     - DRC pass
+     - 7,863
+     - :doc:`release13_run19`
 
 Changes tried on a few stages without a full run are recorded apart:
 :doc:`register_names`.
