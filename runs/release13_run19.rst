@@ -132,10 +132,13 @@ checkout on fourteen jobs:
      - 7,863.3 um2, 473,821 um
      - 7,863.0 um2, 473,543 um
 
-The record row of runs/signoff.csv is this run's (commit 5074d3e). The
-stage drifts, the global-route correlation, the scan shift and the hand-off
-views of the second ECO come from the ``make signoff`` that judges it again
-from a clean checkout of 5074d3e.
+The record row of runs/signoff.csv is this run's (commit 5074d3e).
+``make signoff`` from a clean checkout of 5074d3e on the same folder, on
+eight threads, rebuilt no stage of the flow and judged the database again:
+
+.. code-block:: text
+
+   SIGNOFF PASS mrt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Open
 ----

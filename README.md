@@ -31,8 +31,9 @@ is no candidate, slow pins get a clock buffer of their own, late port registers 
 second ECO, run with `make eco` from a clean checkout of 54b68e0 in a copy of run 19's build folder (the base's
 stages were taken over unchanged, since their inputs' content is the same), passed `signoff run
 signoff/mrt.toml --record` with SIGNOFF PASS (28 checks) on fourteen jobs, whose figures are runs/signoff.csv.
-`make signoff` from a clean checkout of commit 5074d3e on that folder, which rebuilds nothing of the flow and
-judges the same database again with the record, has not finished at this commit.
+`make signoff` from a clean checkout of commit 5074d3e on that folder rebuilt nothing of the flow and judged the
+same database again: `signoff run signoff/mrt.toml` gave SIGNOFF PASS with 29 checks, the record among them. Its
+own checks are given in the table where they had finished at this commit.
 
 The block is not signed off: the project's own checks leave the stage margins of synthesis (426 ps of drift,
 none in use) and of the clock tree (66 ps against 60 ps on run 19's first ECO, a first miss) open in
