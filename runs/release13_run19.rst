@@ -140,6 +140,14 @@ eight threads, rebuilt no stage of the flow and judged the database again:
 
    SIGNOFF PASS mrt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Its own checks: the clock tree as above, SLVT 4.7%, scan shift through all
+16 chains (1,824 cycles) with both planted faults caught, the four-state
+run, the reset check, utilization 58.5%, the global-route correlation
+(-4.85% median over 200 paths) and the stage margins of placement (97 of
+125 ps) and global route (32 of 45 ps) pass. The drift from the clock tree
+(66 ps against 60 ps) and from synthesis (427 ps, none in use) stay open
+on the pending list.
+
 Open
 ----
 

@@ -36,7 +36,7 @@ same database again: `signoff run signoff/mrt.toml` gave SIGNOFF PASS with 29 ch
 own checks are given in the table where they had finished at this commit.
 
 The block is not signed off: the project's own checks leave the stage margins of synthesis (426 ps of drift,
-none in use) and of the clock tree (66 ps against 60 ps on run 19's first ECO, a first miss) open in
+none in use) and of the clock tree (66 ps against 60 ps, a first miss) open in
 `signoff/pending` with their figures and causes.
 
 | Target | Specification | Release 1.2 (run 14, ECO 5) | Run 19, first ECO (9fe18f6) | Run 19, second ECO (54b68e0) | Status |
@@ -52,9 +52,9 @@ none in use) and of the clock tree (66 ps against 60 ps on run 19's first ECO, a
 | L1-hit latency (bench) | at most 9 cycles | 7 | 7 | 7 | met |
 | Requests / segments per kcycle on L1 hits (bench) | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | 1000 / 1000 | met |
 | Partial completions merged per kcycle (bench) | 1000 | 1000 | 1000 | 1000 | met |
-| Global-route to extracted delay, median of 200 worst paths (own check) | within 5% | 1.08% | 4.85% | not measured yet | met on the first ECO |
-| Stage margins cover the drift to the extracted result (own check) | drift covered | placement 73 of 125 ps, tree 35 of 60 ps, global route 28 of 45 ps; synthesis 395 ps, none in use | placement 97 of 125 ps, tree 66 of 60 ps, global route 32 of 45 ps; synthesis 426 ps, none in use | not measured yet | open (synthesis, tree) |
-| Die area (outline fixed at RTL freeze) | at most 36,718 um2 | 36,717 um2, 58.4% used | 36,717 um2, 58.5% used | 36,717 um2 | met |
+| Global-route to extracted delay, median of 200 worst paths (own check) | within 5% | 1.08% | 4.85% | 4.85% | met |
+| Stage margins cover the drift to the extracted result (own check) | drift covered | placement 73 of 125 ps, tree 35 of 60 ps, global route 28 of 45 ps; synthesis 395 ps, none in use | placement 97 of 125 ps, tree 66 of 60 ps, global route 32 of 45 ps; synthesis 426 ps, none in use | placement 97 of 125 ps, tree 66 of 60 ps, global route 32 of 45 ps; synthesis 427 ps, none in use | open (synthesis, tree) |
+| Die area (outline fixed at RTL freeze) | at most 36,718 um2 | 36,717 um2, 58.4% used | 36,717 um2, 58.5% used | 36,717 um2, 58.5% used | met |
 | RTL comparison, equivalence, bench on both netlists (sign-off) | pass | pass | pass | pass | met |
 | Coverage and mutants (sign-off; lines / branches, all / control) | 90% / 90%, 85% / 70% | 99.8% / 99.5%, 100% / 90% | pass, 100% / 90% | pass, 100% / 90% (the two control survivors of the Plan) | met |
 | Timing models and constraint views against the flat block | setup and hold 1 ps, output 3 ps, views 0.01 ps | 0.00, 0.00, 1.05 ps; views 0.001 ps | 0.00, 0.00, 0.72 ps (cpl_valid); views 0.0006 ps | not written yet | met on the first ECO |
