@@ -7,7 +7,7 @@ and sends one physical segment per page to the DMA engine. It merges the DMA eng
 one completion per request. The block is one flat level, `mrt`, on ASAP7 at 1.1 GHz (0.909 ns), with about
 50,000 cells and 14 SRAM macros, built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![routed layout of run 19 (first ECO): cells coloured by unit as the legend names them, macros in blue with their names](runs/final_run19.png)
+![routed layout of run 19 (second ECO): cells coloured by unit as the legend names them, macros in blue with their names](runs/final_run19.png)
 
 The specification is the set of documents under doc/: the Plan, the Interface document, the Integration notes,
 the Flow set-up manual, the Design review table and the Protocol models. Runs are recorded under runs/.
