@@ -13,8 +13,7 @@ The clock, pin, scan and power figures below are those of release 1.3's
 run 19 after its second ECO (the frozen RTL with the patches of
 eco/release_1_3, built from synthesis on, run records), on which the
 sign-off command and the project's own clock-tree check pass. The pins are
-those of runs 16 and 17. The figures of the views' check are those of run
-19's first ECO, where a table says so.
+those of runs 16 and 17.
 
 Clocks
 ------
@@ -557,7 +556,7 @@ load where the wire from the output buffer to the pin is short. A
 constraint view gives its port delays to 0.001 ps, which moves a slack by
 0.0005 ps at most.
 
-.. list-table:: check of the views of run 19's first ECO
+.. list-table:: check of the views of run 19's second ECO
    :header-rows: 1
 
    * - Model

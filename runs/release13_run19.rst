@@ -146,7 +146,10 @@ run, the reset check, utilization 58.5%, the global-route correlation
 (-4.85% median over 200 paths) and the stage margins of placement (97 of
 125 ps) and global route (32 of 45 ps) pass. The drift from the clock tree
 (66 ps against 60 ps) and from synthesis (427 ps, none in use) stay open
-on the pending list.
+on the pending list. The hand-off views pass their check (largest
+differences 0.00 ps setup, 0.00 ps hold, 0.72 ps clock-to-output at
+cpl_valid, 0.0010 ps under the constraint views), and the three planted
+faults fail it. ``make signoff`` ended without an error.
 
 Open
 ----

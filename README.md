@@ -32,8 +32,9 @@ second ECO, run with `make eco` from a clean checkout of 54b68e0 in a copy of ru
 stages were taken over unchanged, since their inputs' content is the same), passed `signoff run
 signoff/mrt.toml --record` with SIGNOFF PASS (28 checks) on fourteen jobs, whose figures are runs/signoff.csv.
 `make signoff` from a clean checkout of commit 5074d3e on that folder rebuilt nothing of the flow and judged the
-same database again: `signoff run signoff/mrt.toml` gave SIGNOFF PASS with 29 checks, the record among them. Its
-own checks are given in the table where they had finished at this commit.
+same database again: `signoff run signoff/mrt.toml` gave SIGNOFF PASS with 29 checks, the record among them, the
+hand-off views passed their check with the three planted faults caught, and every own check passed but the two
+stage margins below, which the pending list names, so `make signoff` ended without an error.
 
 The block is not signed off: the project's own checks leave the stage margins of synthesis (426 ps of drift,
 none in use) and of the clock tree (66 ps against 60 ps, a first miss) open in
@@ -57,7 +58,7 @@ none in use) and of the clock tree (66 ps against 60 ps, a first miss) open in
 | Die area (outline fixed at RTL freeze) | at most 36,718 um2 | 36,717 um2, 58.4% used | 36,717 um2, 58.5% used | 36,717 um2, 58.5% used | met |
 | RTL comparison, equivalence, bench on both netlists (sign-off) | pass | pass | pass | pass | met |
 | Coverage and mutants (sign-off; lines / branches, all / control) | 90% / 90%, 85% / 70% | 99.8% / 99.5%, 100% / 90% | pass, 100% / 90% | pass, 100% / 90% (the two control survivors of the Plan) | met |
-| Timing models and constraint views against the flat block | setup and hold 1 ps, output 3 ps, views 0.01 ps | 0.00, 0.00, 1.05 ps; views 0.001 ps | 0.00, 0.00, 0.72 ps (cpl_valid); views 0.0006 ps | not written yet | met on the first ECO |
+| Timing models and constraint views against the flat block | setup and hold 1 ps, output 3 ps, views 0.01 ps | 0.00, 0.00, 1.05 ps; views 0.001 ps | 0.00, 0.00, 0.72 ps (cpl_valid); views 0.0006 ps | 0.00, 0.00, 0.72 ps (cpl_valid); views 0.0010 ps | met |
 
 Changed since release 1.2, each in its run record: core_clk and reg_clk keep 1 um clear on either side, and the
 base's detailed route needed 7 or 8 iterations instead of 53 (runs/fixes_run16.rst); the ECO stage reads the
