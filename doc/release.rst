@@ -14,7 +14,8 @@ build folder, routed it cleanly; sign-off of its first ECO failed the
 clocks check (two request-input registers at 193.8 ps of clock slew at TT,
 one clocked 45.5 ps after the mean) and the record. The ECO stage of commit
 54b68e0 mends the clock pins, and its database passed ``signoff run
-signoff/mrt.toml --record`` with SIGNOFF PASS (run record Run 19). The
+signoff/mrt.toml --record`` and then ``make signoff`` from a clean checkout
+of commit 5074d3e, both with SIGNOFF PASS (run record Run 19). The
 project's own checks leave the stage margins of synthesis and of the clock
 tree open (signoff/pending), so release 1.3 is not made.
 Release 1.3's earlier form, the first-reject
