@@ -1789,7 +1789,8 @@ flow builds the block from that copy, from synthesis on.
        (Clocks, resets and modes).
      - mrt_csr_port: a two-stage reset pipeline on reg_clk for csr_ack,
        csr_rdata, request_level and the start of a crossing. mrt_req_in:
-       req_ready is the ready register alone.
+       req_ready is the ready register and the first stage of its own reset
+       pipeline.
 
 Every check of a request is decided at the compare stage of mrt_desc, so at
 most one reject is counted on an edge, in the order of acceptance. The
