@@ -77,10 +77,11 @@ export SCAN_CHAINS = 16
 export SCAN_REGISTER_CHAIN = 15
 
 # stage margins, from the drift measured from each stage to the extracted result (plan, Stage margins).
-# Placement takes run 13's 119 ps. Synthesis has no margin of its own, and its drift stays open.
+# Placement takes run 13's 119 ps. The clock tree takes 80 ps, which covers every endpoint of run 19's
+# worst tenth (65 to 80 ps) and run 11's 74 ps. Synthesis has no margin of its own, and its drift stays open.
 export SETUP_SLACK_MARGIN = 45
 export PLACE_SLACK_MARGIN = 125
-export CTS_SLACK_MARGIN = 60
+export CTS_SLACK_MARGIN = 80
 export GRT_SLACK_MARGIN = 45
 export HOLD_SLACK_MARGIN = 10
 
