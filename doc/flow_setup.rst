@@ -193,7 +193,10 @@ the delay of the gate. The statistic, the drift measured and the margins in
 use are given in the Plan (section Stage margins). A new block starts from
 margins of 5% for the stages after synthesis and measures its own
 drift with ``make stage-drift`` and ``make drift-classes`` after its first
-full run.
+full run. Paths that are far from critical at a stage are not repaired
+there, so where the worst tenth gathers on one such structure, its drift does
+not shrink with a larger margin. The margin is then set to cover every
+endpoint of that tenth, as the clock tree's is.
 
 Clock tree
 ----------

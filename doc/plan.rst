@@ -1321,6 +1321,21 @@ buffers and higher final slack move the measure, 395, 73, 35 and 28 ps.
 Placement, the clock tree and global route are covered, and synthesis stays
 open for the reason given above.
 
+The clock tree's margin is 80 ps. Its drift lies in the data wires, not in
+the built tree. In run 19 the worst tenth of the drift from the tree, 65 to
+80 ps, fell on one structure: the valid bits of L2 way 0, written through
+the set decode of u_l2.fill_set[0], which the tree stage timed at 130 to
+160 ps of slack. The decode's long nets are routed with up to twice the
+capacitance that the placement estimate gives them (net10160 18.1 against
+8.4 fF, _17297_ 12.9 against 6.7 fF), while the 3,467 nets of the 1,000
+worst paths come out 7% above it on average. The routed tree gives the same
+paths 10 ps back against the tree stage's arrivals, so the slow edges of
+its trunks add nothing to this drift. A structure that is not critical at
+the tree is never repaired there, so its drift stays whatever the margin, and
+the margin is set to cover every endpoint of that tenth. Run 20, built with
+it, measured 50 ps of drift from the tree, again mostly on the valid bits
+of L2.
+
 Scan and repair
 ---------------
 

@@ -430,6 +430,26 @@ the measurement.
      - DRC pass
      - 7,863
      - :doc:`release13_run19`
+   * - 20
+     - d314b5c, clean checkout, empty build folder
+     - detailed route, 0 violations in 6 iterations
+     - +51.3 (global route, against a 45 ps margin)
+     - \-
+     - \-
+     - 0, 0
+     - 0 router violations
+     - \-
+     - :doc:`release13_run20`
+   * - 20, ECO
+     - d314b5c ECO stage
+     - ECO variant, make signoff (SIGNOFF PASS)
+     - +24.6 (extracted)
+     - \-
+     - +10.9 (extracted)
+     - \-
+     - DRC pass
+     - 7,869
+     - :doc:`release13_run20`
 
 Changes tried on a few stages without a full run are recorded apart:
 :doc:`register_names`.
