@@ -10,7 +10,7 @@ specified in the Interface document, and the budgets and the floorplan in
 the Plan.
 
 The clock, pin, scan and power figures below are those of release 1.3's
-run 19 after its second ECO (the frozen RTL with the patches of
+run 20 after its ECO (the frozen RTL with the patches of
 eco/release_1_3, built from synthesis on, run records), on which the
 sign-off command and the project's own clock-tree check pass. The pins are
 those of runs 16 and 17.
@@ -25,7 +25,7 @@ host interface's registers on the fetch channel are clocked at that delay
 too, or the difference is taken from the channel's budget. The earliest and
 latest register give the range of the block's own tree around that mean.
 
-.. list-table:: core_clk insertion delay at the registers, run 19
+.. list-table:: core_clk insertion delay at the registers, run 20
    :header-rows: 1
 
    * - Corner
@@ -35,41 +35,41 @@ latest register give the range of the block's own tree around that mean.
      - Skew (ps)
      - Macro clock pins (ps)
    * - SS
-     - 264.6
-     - 239.8
-     - 306.0
-     - 66.1
-     - 265.7 to 294.0
+     - 263.9
+     - 239.4
+     - 303.6
+     - 64.2
+     - 264.9 to 294.7
    * - TT
-     - 202.0
+     - 201.6
      - not measured
      - not measured
      - not measured
      - not measured
    * - FF
-     - 168.2
-     - 150.9
-     - 202.6
-     - 51.6
-     - 168.5 to 195.3
+     - 168.0
+     - 150.5
+     - 201.3
+     - 50.8
+     - 167.9 to 196.3
 
 Each register's arrival is taken midway between its early and late latency,
 with the functional constraints (5% derates, BUFx2 driving the clock port)
 on the extracted database, as the clock-tree check measures it. The limits
 are 350 ps of insertion delay and 80 ps of skew (Plan, section Clock tree),
-and run 19 meets both at every corner. The means are the sign-off command's
+and run 20 meets both at every corner. The means are the sign-off command's
 clock arrival figures, and the rest is the clock-tree check's report. The
-port registers lie within 41.4 ps of the mean at SS (u_miss.l2_fill_data[57])
-and 34.3 ps at FF, against sign-off's bar of 45.45 ps.
+port registers lie within 39.7 ps of the mean at SS (u_miss.l2_fill_data[57])
+and 33.3 ps at FF, against sign-off's bar of 45.45 ps.
 
 The tree is built of BUFx12 in SLVT, with ICGx4 and ICGx5 clock gates in
 SLVT, so its delay changes from FF to SS by a ratio of its own (1.57 on
 the means above). An engine must therefore meet the block's mean at SS and
 at FF separately, not one figure scaled across corners. An engine whose
 clock comes early at FF takes that time from the block's input hold: at FF
-no core_clk input has less than 12.1 ps of hold slack (the ten worst hold
-paths of sign-off at FF, the last at 12.1 ps, start at registers or at
-csr_wdata), so an engine clock may come up to 12.1 ps before the block's mean
+no core_clk input has less than 11.5 ps of hold slack (the ten worst hold
+paths of sign-off at FF, the last at 11.5 ps, start at registers or at
+csr_wdata), so an engine clock may come up to 11.5 ps before the block's mean
 there. Engines built with the same clock cells follow the block across
 corners. Release 1.2 gave 264.9 ps at SS and 166.8 ps at FF, and run 17
 255.0 ps and 161.2 ps.
@@ -77,10 +77,10 @@ corners. Release 1.2 gave 264.9 ps at SS and 166.8 ps at FF, and run 17
 Every hold endpoint of the block has at least 6 ps of slack at SS, TT and
 FF, in both modes, so that a top that times the block flat, which reads
 internal hold 4 to 6 ps worse than the block alone, still meets hold inside
-it. Run 19 has 25.4 ps at SS, 17.8 ps at TT and 10.7 ps at FF.
+it. Run 20 has 23.2 ps at SS, 17.1 ps at TT and 10.9 ps at FF.
 
 reg_clk is 200 MHz and asynchronous to core_clk. Its registers arrive at
-85.2 ps on average at SS, 64.2 ps at TT and 52.4 ps at FF (run 19). In the shift mode both clocks run at 100 MHz.
+85.1 ps on average at SS, 64.1 ps at TT and 52.3 ps at FF (run 20). In the shift mode both clocks run at 100 MHz.
 
 Port budgets
 ------------
@@ -253,7 +253,7 @@ placement, so their lengths are fixed when the layout is. The kit's scan flop
 has only an inverted output, so a chain inverts when it holds an odd number
 of flops.
 
-.. list-table:: chains of run 19
+.. list-table:: chains of run 20
    :header-rows: 1
 
    * - Chain
@@ -326,9 +326,9 @@ of flops.
      - yes
 
 The chains hold 9,034 flops. The reset synchronizers are the only registers
-outside them. The lengths are from the scan shift simulation of run 19's
-first ECO (``make scan-shift``), in which all 16 chains passed in 1,824
-cycles. The second ECO adds no flop and changes no chain. The simulation
+outside them. The lengths are from the scan shift simulation of run 20's
+ECO (``make scan-shift``), in which all 16 chains passed in 1,824
+cycles. The simulation
 takes every clock gate's functional enable as
 low, so each register shifts only through its gate's test enable, and two
 planted faults (a gate's test enable and one scan input tied low) each fail
@@ -367,12 +367,12 @@ must feed the block at least as densely. The static drop is limited to 3% of
 the supply on each rail (Plan, section Power grid), and the drop of the
 chip's grid above the block adds to it.
 
-The sign-off run of run 19's second ECO reads 78.4 mW on its workload (the
+The sign-off run of run 20's ECO reads 78.4 mW on its workload (the
 bench's sustained run, 39.1 us) at TT, split as below. The static drop is 1.66% on
 VSS (11.6 mV, at clkbuf_macro_1 near the north-east corner) and 1.30% on VDD
 (9.1 mV, at the L1 tag macro of way 0 on the south edge).
 
-.. list-table:: power of run 19 as the sign-off run reports it
+.. list-table:: power of run 20 as the sign-off run reports it
    :header-rows: 1
 
    * - Group
@@ -381,13 +381,13 @@ VSS (11.6 mV, at clkbuf_macro_1 near the north-east corner) and 1.30% on VDD
        for each 256x128 and 64x256 macro, 0.5 mW for each smaller one)
      - 64.17
    * - clock tree and clock gates
-     - 9.13
+     - 9.14
    * - registers
      - 4.56
    * - other logic
      - 0.56
    * - total
-     - 78.41
+     - 78.43
    * - of which leakage
      - 1.94
 
@@ -556,7 +556,7 @@ load where the wire from the output buffer to the pin is short. A
 constraint view gives its port delays to 0.001 ps, which moves a slack by
 0.0005 ps at most.
 
-.. list-table:: check of the views of run 19's second ECO
+.. list-table:: check of the views of run 20's ECO
    :header-rows: 1
 
    * - Model
@@ -570,36 +570,36 @@ constraint view gives its port delays to 0.001 ps, which moves a slack by
      - 938
      - 398
      - none
-     - -0.72 ps, cpl_valid
+     - -1.21 ps, req_ready
    * - TT
      - 940
      - 938
      - 398
      - none
-     - -0.72 ps, cpl_valid
+     - -1.17 ps, req_ready
    * - FF
      - 940
      - 938
      - 398
      - none
-     - -0.72 ps, cpl_valid
+     - -1.14 ps, req_ready
    * - shift, SS
      - 944
      - 942
      - 398
      - none
-     - -0.72 ps, cpl_valid
+     - -1.21 ps, req_ready
    * - shift, FF
      - 944
      - 942
      - 398
      - none
-     - -0.72 ps, cpl_valid
+     - -1.14 ps, req_ready
 
 Every setup and hold arc agrees with the flat block within 0.01 ps in both
 modes, and the abstract matches the routed design in all 682 signal pins and
 its supply straps. With every output port's buffer placed beside its pin,
-every clock-to-output arc agrees within 1.1 ps. In run 12, whose fetch_req_id
+every clock-to-output arc agrees within 1.3 ps. In run 12, whose fetch_req_id
 buffers stood 78 um from their pins, 6 to 10 arcs were up to 6.5 ps early.
 
 The arcs of a port whose paths reach a macro may rest on the macros'
@@ -639,10 +639,10 @@ Estimated and unchecked
 Sign-off status
 ---------------
 
-Release 1.3's run 19, after its second ECO, passes every check of the
+Release 1.3's run 20, after its ECO, passes every check of the
 sign-off command in both modes and at SS, TT and FF: setup, hold, slew and
 capacitance, clock slew and port skew, the static IR drop, DRC, LVS as a
 connectivity trace, the RTL comparison and equivalence (figures in the
 README and the run records). The project's own clock-tree check passes at SS
-and FF. The drift from synthesis and from the clock tree stays open, in the
+and FF. The drift from synthesis stays open, in the
 project's pending list and in the README, so the block is not signed off.

@@ -9,15 +9,12 @@ eco/release_1_3, built as a new layout from synthesis on (Plan, Changes
 after release 1.2): the first-reject capture (Interface, Reject capture), a
 descriptor command that takes the descriptor macros at once, and reset
 pipelines of their own for the register port and the request input. Run
-19, make signoff from a clean checkout of commit 9fe18f6 with an empty
-build folder, routed it cleanly; sign-off of its first ECO failed the
-clocks check (two request-input registers at 193.8 ps of clock slew at TT,
-one clocked 45.5 ps after the mean) and the record. The ECO stage of commit
-54b68e0 mends the clock pins, and its database passed ``signoff run
-signoff/mrt.toml --record`` and then ``make signoff`` from a clean checkout
-of commit 5074d3e, both with SIGNOFF PASS (run record Run 19). The
-project's own checks leave the stage margins of synthesis and of the clock
-tree open (signoff/pending), so release 1.3 is not made.
+20, make signoff from a clean checkout of commit d314b5c with an empty
+build folder, routed it cleanly, and sign-off of its ECO gave SIGNOFF PASS
+with the record check (run record Run 20). Its flow is that of run 19 with
+the clock tree's stage margin at 80 ps. The project's own checks leave the
+stage margin of synthesis open (signoff/pending), so release 1.3 is not
+made.
 Release 1.3's earlier form, the first-reject
 capture alone as an ECO on release 1.2's routed database, was not taken
 further (Release 1.3 ECO record). Release 1.2 below stays the current

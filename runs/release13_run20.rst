@@ -164,6 +164,20 @@ three largest drifts, up to 194 ps, are L2 data macro address pins launched
 from u_miss.l2_fill_valid, which had over 230 ps at the tree and keep 63 ps
 or more. The check passes with no pending row for the tree.
 
+The other own checks
+--------------------
+
+Scan shift through all 16 chains (1,824 cycles) passes, and both planted
+faults fail it. The four-state run and the reset check pass (10 reset
+pipelines, and the frozen RTL fails). Utilization is 58.6%, the SLVT share
+4.8%, and the global-route correlation 3.94%. The stage margins of
+placement (83 of 125 ps), the tree (50 of 80 ps) and global route (31 of
+45 ps) pass; synthesis (370 ps) stays on the pending list. The hand-off
+views pass their check, with largest differences of 0.00 ps on setup and
+hold arcs, 1.21 ps on clock-to-output (req_ready) and 0.0010 ps under the
+constraint views, and the three planted faults fail it. ``make signoff``
+ended without an error.
+
 Open
 ----
 
