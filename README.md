@@ -28,7 +28,7 @@ violation, and sign-off of its ECO variant gave SIGNOFF PASS with 29 checks, the
 within 2% of runs/signoff.csv, run 19's second ECO). The hand-off views passed their check with the three planted
 faults caught, and every own check passed but the synthesis margin below, which the pending list names, so `make
 signoff` ended without an error. Run 20 differs from run 19 (runs/release13_run19.rst) only in the clock tree's
-stage margin, now 80 ps, which covers the drift from the tree (50 ps; run 19 drifted 66 ps against 60 ps).
+stage margin, 80 ps, which covers the drift from the tree (50 ps).
 
 The block is not signed off: the project's own checks leave the stage margin of synthesis (370 ps of drift,
 none in use) open in `signoff/pending` with its figure and cause.
