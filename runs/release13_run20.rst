@@ -97,8 +97,11 @@ Sign-off
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS mrt: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The record check compares with run 19's second ECO (runs/signoff.csv), and
-every figure lies within its 2%.
+The record check compares with run 19's second ECO, and every figure lies
+within its 2% (of the period for slack). ``signoff run signoff/mrt.toml
+--record`` on the same database, from a checkout of commit 2cd7e0e on eight
+jobs, gave SIGNOFF PASS with 28 checks and wrote runs/signoff.csv, which
+now holds run 20's figures.
 
 .. list-table::
    :header-rows: 1

@@ -25,7 +25,8 @@ stays in the tree outside the build and CI; it runs at commit df3bd57 (runs/firs
 The figures below come from run 20 (runs/release13_run20.rst): `make signoff` from a clean checkout of commit
 d314b5c with an empty build folder, on eight threads. It routed the layout with no overflow and no router
 violation, and sign-off of its ECO variant gave SIGNOFF PASS with 29 checks, the record among them (every figure
-within 2% of runs/signoff.csv, run 19's second ECO). The hand-off views passed their check with the three planted
+within 2% of run 19's second ECO). `signoff run signoff/mrt.toml --record` on the same database, from a checkout
+of commit 2cd7e0e, then gave SIGNOFF PASS with 28 checks and wrote runs/signoff.csv. The hand-off views passed their check with the three planted
 faults caught, and every own check passed but the synthesis margin below, which the pending list names, so `make
 signoff` ended without an error. Run 20 differs from run 19 (runs/release13_run19.rst) only in the clock tree's
 stage margin, 80 ps, which covers the drift from the tree (50 ps).
